@@ -195,8 +195,9 @@ uncorrectable  no candidate way hits and at least one holds a two-bit error
 =============  ================================================================
 
 A corrected one-bit error in a candidate way is written back corrected (a scrub
-write). The scrub write is dropped when a configuration write to the same entry was
-taken after the lookup that found the error.
+write) in a later cycle in which no lookup uses that way's macro. The scrub write is
+dropped when a configuration write to the same entry was taken after the lookup that
+found the error.
 
 Spare region
 ------------
@@ -227,9 +228,10 @@ Bits        Field
 95:77       zero
 ==========  ==================================================================
 
-The 9-bit command tag is ``{epoch, spare, index}``. For a read, spare is 0 and index is
-the 7-bit read tag. For a spare read, spare is 1 and index is the 5-bit cache line
-number with two zero bits above it. The scheduler returns each read with its tag.
+The 9-bit command tag is ``{0, spare, index}``. For a read, spare is 0 and index is the
+7-bit read tag. For a spare read, spare is 1 and index is the 5-bit cache line number
+with two zero bits above it. The scheduler returns each read with its tag. Bit 8 is
+reserved and always zero. A return with bit 8 set is taken and dropped.
 
 ``east_wr_data`` carries the line of the write slot. For a write it is bits 639:0 of
 the front end's codeword. For a spare write it is the spare line, with bits 639:512
@@ -289,7 +291,7 @@ they delay:
 - an output whose ready is low. Every output has a two-entry output register. While
   one of them is full the whole block waits, and no request or return is taken.
 - a bubble, a cycle in which the request pipeline takes no beat so that its command
-  slots can carry a spare read, a spare write, a released write or a scrub write.
+  slots can carry a spare read, a spare write or a released write.
 - a configuration packet, after which later beats wait for the table write.
 - a full write-combining buffer.
 - a pause of the return pipeline, in which it takes no return so that the cache macro
@@ -367,25 +369,39 @@ new entry and a later one always does.
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin and passes a three-flop synchronizer, so the
-logic is in reset from the edge after ``rst_n`` falls until three edges after it
-rises. A reset of the block alone does the following.
+``rst_n`` is asynchronous at the pin. It passes a three-flop synchronizer, and every
+reset behind it is synchronous. The synchronizer's last stage resets the port ready
+flops, and one more flop delays it for the rest of the logic, so a ready is always
+low before the logic behind its port enters reset. ``rst_n`` must stay low for at
+least four cycles of a running clock.
+
+==========================================  =====================================
+Edge, counted from the first edge at which  What is seen at the ports
+``rst_n`` is sampled low (edge 1)
+==========================================  =====================================
+edges 1 to 4                                transfers still take place; every
+                                            transfer before edge 5 is taken before
+                                            the reset and may be lost
+after edge 4                                every ready is low
+after edge 5                                every valid is low
+==========================================  =====================================
+
+Release follows the same count: readies may rise after the fourth edge at which
+``rst_n`` is sampled high, and the logic leaves reset one edge later. A reset of the
+block alone does the following.
 
 - Every read taken and not answered is lost and gets no response. Every write not yet
   sent east, and every dirty slice not yet written back, is lost.
-- While in reset every valid and every ready of the block is low, so no port takes a
-  transfer.
-- The epoch bit inverts.
 - After reset the block writes every remap entry invalid, which takes 256 cycles, and
   clears the region bases to zero.
 - ``east_ret_ready`` rises in the first cycle after reset. Every return taken before
-  the drain below ends is dropped, and so is every later return whose epoch bit
-  differs from the block's.
+  the drain below ends is dropped.
 - The drain ends at the first cycle after the table clear in which ``east_idle`` is
   high. ``west_req_ready`` rises then. ``east_idle`` must be high only while the
-  scheduler holds no command of this block, taken before the reset, that it has not
-  returned.
+  scheduler holds no command of this block that it has not performed, and no read that
+  it has not returned.
 
 Because a command from before the reset can be returned only before the drain ends,
 no such return is ever taken as the answer to a newer read, whatever number of resets
-came between.
+came between. A one-bit epoch in the tag could not ensure this, since it repeats after
+two resets.

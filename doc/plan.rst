@@ -1,0 +1,511 @@
+Block plan
+==========
+
+Omphacite-RMC is the page-remap controller of one DDR5 channel, and the processor has one
+instance on each of its twelve channels. Lines on failing DRAM devices carry eight extra
+Reed-Solomon check symbols, 64 bits called the remote slice, which are kept in a spare region of
+the same channel. The block holds the table of remapped pages, caches their spare lines, buffers
+and orders writes, and hands the correction engine complete 704-bit codewords (the 640-bit line
+and its slice).
+
+The front end and correction engine sit to the west, and the scheduler and PHY data path to the
+east. The block is one level, ``rmc``, placed flat in ASAP7 with 16 SRAM macros. It has one
+clock, ``clk`` at 1.0625 GHz (941 ps), and one reset. What is seen at the ports is specified in
+Interface and behaviour, and this plan does not repeat its rules.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - port registers
+     - ``rmc_skid``, ``rmc_out_reg``
+     - two-entry input and output registers
+     - flops
+   * - request pipeline
+     - ``rmc_req_pipe``
+     - decode of both slots, command formation, bubbles and west backpressure
+     - flops
+   * - remap table
+     - ``rmc_remap``
+     - candidate filter, 4-way lookup, SEC-DED check and correction, deferred write lookups,
+       configuration and scrub writes, clear after reset
+     - four 256x64, and the valid bit and tag hash of every entry in flops (1,024 x 3 bits)
+   * - write buffer
+     - ``rmc_wcb``
+     - address CAM, allocation, combining, holding, forwards and drain
+     - ten 64x64 two-port (line), one 64x64 two-port (remote slice)
+   * - in-flight reads
+     - ``rmc_inflight``
+     - context of each read by tag, and the addresses that writes are ordered against
+     - flops
+   * - check-symbol cache
+     - ``rmc_csc``
+     - 32 spare lines with tags, reader and update counts, fills, slice reads and updates, and
+       write-back
+     - one 64x256, 512-bit write-back register
+   * - merge
+     - ``rmc_merge``
+     - 704-bit codeword from DRAM data, a cache slice or a buffer forward
+     - flops
+   * - return pipeline
+     - ``rmc_ret_pipe``
+     - epoch and drain check, replay and west response
+     - flops
+   * - configuration
+     - ``rmc_cfg``
+     - region bases and decode of configuration packets
+     - flops
+   * - SEC-DED
+     - ``rmc_secded_enc``, ``rmc_secded_dec``
+     - (64,57) extended Hamming code of remap entries
+     - none
+   * - wrappers
+     - ``rmc_sram_256x64``, ``rmc_sram_64x256``, ``rmc_rf_64x64``, ``rmc_clock_gate``,
+       ``rmc_reset_sync``
+     - macros, clock gate and reset synchronizer
+     -
+
+The buffer's entry count ``WCB_ENTRIES`` is planned at 32 and may be set from 16 to 64. It is
+fixed after the first synthesis to bring the cell count nearest the planned size.
+
+Pipelines
+---------
+
+A request passes five flops: the west skid register, three stations and the east output
+register. The request-to-command latency is therefore five cycles. Each row below is the logic
+that follows one of the first four flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Row
+     - Request path
+   * - 0
+     - Both slots are decoded and their tag hashes formed. The valid and hash flops give the
+       candidate ways of the read slot and the write slot. Set index and enables go to the
+       candidate macros of the read slot and of up to two deferred write lookups. Both slots are
+       compared with the buffered writes, and the write slot with the older reads in flight. A
+       buffer entry is chosen and the write data is written into the buffer macros.
+   * - 1
+     - The candidate ways are read, each macro's way is compared with the tag and the hit way is
+       selected. The SEC-DED syndromes of the ways read are formed in parallel.
+   * - 2
+     - A flagged way is corrected and compared again. The spare line address is formed from the
+       region base and the pointer, the cache tags are probed and the ordering decision is made.
+       The drain read address goes to the buffer macros.
+   * - 3
+     - Both command slots are loaded into the east output register. The drain data from the
+       buffer macros, or a spare write from the write-back register, is loaded into the east
+       write data register.
+
+A home read or write needs nothing from the lookup, so its command leaves at the fixed latency
+whatever the lookup finds. The lookup decides only the spare work that follows.
+
+A return passes four flops: the east skid register, two stations and the west output register,
+so the return-to-response latency is four cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Row
+     - Return path
+   * - 0
+     - The epoch bit and the drain are checked, the read's context is read by tag, and the cache
+       and forward read addresses are formed. The 640-bit line moves to the station beside the
+       buffer columns.
+   * - 1
+     - The cache word and the buffer forward are read, and the slice and the merge source are
+       selected.
+   * - 2
+     - The 704-bit merge is loaded into the west output register.
+
+The CAM match is registered before it drives the forward mux, and the forward select is
+replicated once per buffer macro, so that no net drives 704 loads.
+
+Every output has a two-entry output register. While any of them holds two entries the whole
+block holds: no skid register is emptied, no station moves, no state changes and no macro is
+written. The hold is computed from the occupancy flops of the output registers, never from a
+ready pin. Each SRAM wrapper then repeats its last read so that the macro output keeps its value,
+because the kit's RAM models drive X on their outputs in a cycle without a read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 28 46
+
+   * - Macro
+     - Count
+     - Organisation
+     - Users, in priority order
+   * - ``fakeram_256x64``
+     - 4
+     - way w of set s is word s of macro w, one 64-bit entry a word
+     - #. the clear after reset (all four macros, 256 cycles)
+       #. a configuration write, once every earlier lookup is done
+       #. the read slot's lookup
+       #. a scrub write, on a macro that the read does not use
+       #. up to two deferred write lookups, on the macros left free
+   * - ``fakeram7_64x256``
+     - 1
+     - 32 spare lines of 512 bits, two 256-bit words each
+     - #. a dirty victim's two reads, while the return pipeline pauses
+       #. slice reads of returns
+       #. fill writes, two words each
+       #. slice updates, a read and a write each because the macro has no write mask
+   * - ``fakeregfile_64x64``
+     - 11
+     - entry n at word n, ten macros for the line and one for the slice
+     - The write port takes the writes entering the buffer. The read port serves forwards
+       first, then the drain.
+
+Slice updates to one word combine. An update that has waited 16 cycles pauses the return
+pipeline for two cycles and takes the cache port, so that a stream of remapped returns cannot
+starve it. A forward displaces the drain on the buffer's read port, and that is contention for
+the write that drains later in a bubble.
+
+All three RAM models have a typical view only. The project writes its own behavioural models
+behind the wrappers, because the kit ships none for the 64x256 macro and one with the wrong ports
+for the register file.
+
+Throughput
+----------
+
+A beat carries one read slot and one write slot, so a line each way per cycle is
+64 B x 1.0625 GHz = 68 GB/s. Two common resources can limit that rate: the four remap macros,
+which every lookup needs, and the single port of the cache macro. The figures below assume that
+the 2-bit tag hashes of traffic and of table entries are spread evenly, so that a valid way that
+does not hit is a candidate with probability 1/4. Let f be the share of reads and writes that
+go to remapped pages.
+
+Remap macros
+~~~~~~~~~~~~
+
+A lookup reads only its candidate ways. In a full table, with four valid ways in every set, a
+lookup that does not hit has one candidate on average and one that hits has 1.75. A read and a
+write together then need 2(1 + 0.75f) of the four macro accesses in a cycle. With one valid entry
+in every set they need 2(0.25 + 0.75f). A write whose set has no candidate finishes its lookup at
+once.
+
+A read's lookup always takes its candidate macros. Each cycle the two oldest waiting write lookups
+are tried on the macros that are left, the older first, and each runs when all its candidate
+macros are free. A blocked older lookup does not stop the younger one. The table gives the rate
+at which write lookups arrive with at least one candidate, and the rate at which they are served
+once a backlog has formed. The margin is the ratio of the two.
+
+=====================  =====  =================  ================  ===============  ======
+Table                  f      Macro accesses a   Lookups arriving  Lookups served   Margin
+                              cycle (of 4)       a cycle           a cycle
+=====================  =====  =================  ================  ===============  ======
+full                   0      2.00               0.68              1.07             1.57
+full                   1/8    2.19               0.72              1.01             1.40
+full                   1/4    2.38               0.76              0.95             1.24
+full                   1/3    2.50               0.79              0.91             1.15
+one entry per set      0      0.50               0.25              1.64             6.6
+one entry per set      1/8    0.69               0.34              1.60             4.7
+one entry per set      1/3    1.00               0.50              1.53             3.1
+=====================  =====  =================  ================  ===============  ======
+
+The served rates count every pattern of candidate ways with its probability. If the younger
+lookup could run only beside the older, a full table would serve 0.85 lookups a cycle at f = 1/8,
+a margin of 1.17, and the backlog would reach the buffer's size now and then. Where every valid
+entry of a set lies in one way, all its lookups need that one macro, and the margin at f = 1/3
+falls to 1.0.
+
+The filter replaces a summary of occupied sets, with which a write lookup found no free macro
+once every set held a valid entry, and the beat rate halved. Traffic whose tags share the hash of
+the valid entries of their sets gets no help from the filter. Its write lookups then wait, the
+buffer fills and beats are refused, which is contention and not a fault. A throughput test on a
+full table must therefore use pages whose hashes are spread as assumed here.
+
+Cache port
+~~~~~~~~~~
+
+The cache macro serves one access a cycle. A remapped return needs one slice read, and a
+remapped write needs a slice update of two accesses. A miss fills a line with two word writes,
+and a dirty victim is first read out in two more. With a miss ratio m per remapped access and
+every victim dirty, the port load in accesses a cycle is
+
+    f + 2f + 2(2fm) + 2(2fm) = f(3 + 8m),
+
+which must stay at or below one.
+
+=============================================================  =====  =========
+Cache behaviour                                                m      Largest f
+=============================================================  =====  =========
+warm, working set within 32 spare lines (four pages)           0      1/3
+each spare line fetched once for eight remapped accesses        1/8    1/4
+every remapped access misses                                   1      1/11
+=============================================================  =====  =========
+
+Misses cost more than cache port cycles. A spare read, and the spare write of a dirty victim,
+each take a bubble in which no request beat is taken. A fill takes a return slot and pauses the
+return pipeline for one more cycle to write its second word. Only a warm cache therefore keeps
+both directions at 68 GB/s, and at f = 1/3 the remap macros still have a margin of 1.15.
+
+The workload run keeps inside these limits. It has a read and a write in every beat for at least
+4,000 cycles, one page in eight remapped (f = 1/8), the cache warm, a full table and a scheduler
+that returns each read a fixed delay after its command. The cache port then carries 3/8 of its
+capacity, and the remap macros 2.19 accesses a cycle with a margin of 1.40 on write lookups.
+
+Ordering and replay
+-------------------
+
+The rules and their outcomes are stated in Interface and behaviour, sections Ordering, Remote
+slices and the cache, Remap lookups of writes, and Reset. This section says how the design meets
+them.
+
+A read that matches a buffered write is answered at its return with a forward from the youngest
+write of its line taken before it. The entry is pinned until then and still drains on time. A
+write is held behind older reads of its line that do not forward, and behind an older held write
+of its line. A later write to a held and unpinned entry is combined into it. One that meets a held
+and pinned entry takes a new entry behind it and never drains, nor writes its slice, before the
+older one.
+
+A read of a remapped page probes the cache in row 2. A hit pins the line for the read, and a miss
+allocates an unpinned line whose spare read leaves in a bubble. A return whose slice is not valid
+yet is not answered, and its tag goes to the scheduler as a replay. A read that found no line
+allocates one at its return, so every replay ends. A write pins its spare line from its cache
+probe until its slice update is written, by an update count per line, and a pinned line is never
+a victim. A dirty victim is read into the write-back register, its spare write leaves in a bubble,
+and only then is the fill's spare read sent.
+
+A configuration packet holds every later beat until the deferred lookups of earlier writes and
+its own table write are done. An earlier write therefore never sees the new entry, and a later
+one always does. A one-bit error in a candidate way is corrected in row 2 and written back by a
+scrub write, which is dropped if a configuration write to that entry was taken after the lookup.
+
+Murphi models of the messages and of the pipelines (``model/messages.m`` and
+``model/pipeline.m``, run by ``make model``) check ownership, data, order and deadlock at the
+smallest size at which requests collide.
+
+Clock, reset and modes
+----------------------
+
+======  =======  ======  ===========  ===============================
+Mode    Clock    Period  ``scan_en``  Uncertainty, setup and hold
+======  =======  ======  ===========  ===============================
+func    ``clk``  941 ps  0            28 ps and 8 ps
+shift   ``clk``  10 ns   1            28 ps and 8 ps
+======  =======  ======  ===========  ===============================
+
+One clock tree from the ``clk`` pin on the north edge serves every flop, every clock gate and the
+27 clock pins of the macros (one on each RAM, two on each register file). The macros hang on the
+register tree and not on a tree of their own, so that they are not clocked apart from the flops
+that feed them. Clock gates are ICG cells behind ``rmc_clock_gate``, with their test enable on
+``scan_en``. They gate the skid registers, the wide stations, the output registers, the buffer
+and cache entries, the read contexts and the write-back register.
+
+``rst_n`` is asserted asynchronously and passes a three-flop synchronizer. Every reset after
+the synchronizer is synchronous, because no ASAP7 scan flop has an asynchronous reset. The logic
+takes its reset from the third stage, and the port handshake flops take theirs from the second.
+The handshake flops are thus released one edge ahead of the logic, and a port can take a transfer
+at the first edge after the logic leaves reset.
+
+After reset the block writes every remap entry invalid, with all four macros written at once for
+256 cycles, and clears the valid and hash flops and the region bases. ``east_ret_ready`` rises in
+the first cycle after reset, and every return is dropped until the drain ends. The drain ends at
+the first cycle after the clear in which the registered ``east_idle`` is high, and
+``west_req_ready`` rises then. The epoch bit in every command tag has no reset and inverts at each
+reset. The drain alone keeps old returns out after any number of resets, and the epoch bit
+remains as a second check.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan, and sixteen chains of equal length
+are stitched by location after a first global placement, from ``scan_in[i]`` to ``scan_out[i]``.
+With about 17,500 flops (see Floorplan) a chain holds about 1,100 flops, and one load at 100 MHz
+takes about 11 us. Lockup latches are inserted where a chain changes clock edge, no chain ends on
+a synchronizer stage, and ``scan_en`` gets its own buffer tree. The RTL declares the scan ports
+and ties ``scan_out`` low until the chains are stitched.
+
+Floorplan
+---------
+
+Cell area
+~~~~~~~~~
+
+The estimate starts from the flops that the named structures need (13,200) and adds what the
+design decisions brought since. A scan flop (``SDFHx1``) takes 0.36 um² and other cells are taken
+at 0.09 um² on average.
+
+================================================  ======  ===========  ==========
+Item                                              Flops   Other cells  Area (um²)
+================================================  ======  ===========  ==========
+named structures                                  13,200  38,000       8,170
+valid and hash flops in place of the set summary  +2,820  +8,500       +1,780
+second entries of the output registers            +1,460  +1,460       +660
+total (estimate)                                  17,480  47,960       10,610
+================================================  ======  ===========  ==========
+
+The valid and hash flops hold 3,072 bits in place of 256. Their other cells are two 12-bit
+selections from 256 sets (for the read slot and the write slot) and the load enables of the
+entries. The estimate leaves out the hold buffers in front of the macro inputs, which need about
+50 ps of hold at every corner (up to five buffers on each of about 1,400 timed inputs), and the
+growth of 8 to 24% from synthesis to routing. Without them it comes to about 65,000 cells,
+above the planned 50,000, and ``WCB_ENTRIES`` at 16 saves only about 2,500 cells.
+
+The cell and flop counts of the first synthesis will be entered in this table.
+
+Outline
+~~~~~~~
+
+The macros take 6,940 um²: four 256x64 RAMs of 16.72 x 42.0 um, one 64x256 RAM of
+33.25 x 46.8 um and eleven register files of 8.36 x 28.0 um. At 46% starting utilization the core
+is (10,610 + 6,940) / 0.46 = 38,150 um². A rectangle 1.5 times as tall as it is wide is then
+about 160 um wide and 239 um tall. The outline is computed from the synthesized area in the same
+way and frozen at RTL freeze.
+
+The frozen outline will be entered here at RTL freeze.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The four wide buses run west to east, and their pins spread along the two tall edges. The bit
+order on each edge puts bit i of every line bus at the height of the buffer macro that holds
+bit i, so the line datapath is bit-sliced and straight.
+
+- The ten line macros stand in two columns of five, 140 um tall, about a third of the width from
+  the west edge, with a channel of about 20 um between the columns. Macro k holds line bits
+  64k + 63 to 64k. Macros 0 to 4 form the west column and 5 to 9 the east column, each counted
+  from the south, so that macros k and k + 5 share a height band. Every line macro faces west
+  (R0).
+- The merge for the east column's bits sits in the channel, beside that column's pins. The merge
+  for the west column's bits and the west output register lie between the west edge and the
+  columns.
+- The remote-slice macro stands on top of the west column, at the height of bits 640 to 703. The
+  cache macro stands at the west end of the north row.
+- The four remap macros stand in the north row east of the columns, as two pairs that face each
+  other (MY and R0) across a pin channel. The request pipeline lies below them. Request pins are
+  at the north end of the west edge, command and replay pins at the north end of the east edge,
+  and ``clk``, ``rst_n`` and the scan pins on the north edge.
+
+Macros stay R0 or MY and keep clear of the pin edges. The north row holds 108.5 um of macros in
+a width of about 160 um, so its pin channels are narrow. The floorplan is judged at the first
+global route from its congestion map.
+
+M6 over the buffer columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so the buses can cross a column only on M5 to M7, and M6 is the only
+horizontal layer among them. The M6 pitch in the technology LEF is 0.064 um, so a 140 um column
+has 140 / 0.064 = 2,187 M6 tracks.
+
+===============================================  ===========  ===========
+Wires across the column                          West column  East column
+===============================================  ===========  ===========
+return line of the column's own bits             320          320
+return line of the west column's bits            0            320
+merged response of the east column's bits        320          0
+drain of the column's own bits                   320          320
+drain of the west column's bits                  0            320
+write data of the east column's bits             320          0
+addresses and enables of the east column (5x14)  70           0
+power via stacks (see Power grid)                about 44     about 44
+total                                            1,394        1,324
+share of 2,187 tracks                            64%          61%
+===============================================  ===========  ===========
+
+No M6 power strap runs over the columns.
+
+Pins
+~~~~
+
+Pins lie on M4 and M6 only, alternating between the two, the north pins included. The pin order
+files ``flow/pins/west.txt``, ``east.txt`` and ``north.txt`` give the committed order.
+
+=====  =====  ===========================================================================
+Edge   Pins   Order, south to north or west to east
+=====  =====  ===========================================================================
+west   1,519  ``west_wr_data`` and ``west_rsp_data`` bits 0 to 639 in the bands of the line
+              macros, bits 640 to 703 at the slice macro, then the request and the rest of
+              the response at the north end
+east   1,401  ``east_wr_data`` and ``east_ret_data`` in the bands of the line macros, then
+              the command, the return's control and tag, the replay and ``east_idle`` at the
+              north end
+north  35     ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+=====  =====  ===========================================================================
+
+A band of 28 um carries 256 line pins on each tall edge, one every 0.11 um, against 583 M4 and
+437 M6 tracks.
+
+Power grid
+----------
+
+Rails run on M1 and M2 along the cell rows. M5 straps tap the rails, sparse over the cells and
+every 2.16 um over the macros, where they also tap the macros' M4 supply pins. A mesh on M8 and
+M9, with strap pairs every 12.96 um, is the main grid, joined to M5 by via stacks. Signals never
+use M8 or M9. Power enters from the processor's bumps, taken as one VDD and one VSS bump every
+50 um in each direction, which gives about 15 of each over the outline. Sign-off feeds the grid
+at those points.
+
+The static drop must stay within 3% of the supply on each rail at the slow corner, which is
+18.9 mV at 0.63 V. The macros are counted at the powers of the specification.
+
+=====================  =====  =======  =======  =======
+Macro                  Count  Power    Current  Total
+=====================  =====  =======  =======  =======
+``fakeram_256x64``     4      2.5 mW   4.0 mA   15.9 mA
+``fakeram7_64x256``    1      4.0 mW   6.3 mA   6.3 mA
+``fakeregfile_64x64``  11     1.5 mW   2.4 mA   26.2 mA
+all macros             16     30.5 mW           48.4 mA
+=====================  =====  =======  =======  =======
+
+The densest load is a buffer column, 11.9 mA on each supply in an 8.36 um strip. Its M5 straps
+(four per supply, 0.12 um wide) are fed from the M8 straps every 12.96 um, and a segment fed at
+both ends drops I R / 8. With M5 at about 0.46 ohm per square, a segment carries 1.1 mA through
+13 ohm and drops about 1.7 mV. Each stack there has one row of cuts, because its M6 pad blocks
+one or two tracks of the buses above, about 44 in a column. The rest of the budget is left to the
+rails, the mesh and the cells, whose power comes from the workload on the final netlist and is
+judged by the sign-off IR check.
+
+Timing budgets
+--------------
+
+The clock is timed at 941 ps with 28 ps of setup and 8 ps of hold uncertainty, 5% OCV derates
+on cells and nets, and a 10% derate on the macros. Port budgets count from the mean clock arrival
+at the port registers. Inputs and outputs keep a minimum delay of 0 ps for hold.
+
+========================  ==========  ===========  ===============================================
+Path                      Port delay  Inside, ps   Left for the first or last station
+========================  ==========  ===========  ===============================================
+west input to skid flop   376 ps      537          about 497 ps after the flop's setup
+east input to skid flop   424 ps      489          about 449 ps
+output flop to west pin   376 ps      537          about 437 ps after clock-to-output
+output flop to east pin   424 ps      489          about 389 ps
+========================  ==========  ===========  ===============================================
+
+The inside figure is 941 ps less the port delay and the setup uncertainty. A scan flop at the slow
+corner is taken at about 100 ps from clock to output and about 40 ps of setup. The longest port
+path is a ready input that pops its output register, because ``east_cmd_ready`` with
+``east_wr_ready`` reaches 737 flops and ``west_rsp_ready`` 714. These flops must stay near their
+edge.
+
+Inside the block a station has 941 - 28 - 100 - 40 = 773 ps of logic and wire before derates. A
+macro read takes 218 ps in its typical view and 240 ps derated, so a row that starts at a macro
+output (request row 1, return row 1) has about 633 ps left. A macro input needs 55 ps of setup
+with the derate. The block-wide hold is a flop output that reaches every station's clock gate and
+every macro wrapper in one cycle, and the gates' enables must be set up before the earlier clock
+at the gate. Long paths are fixed in the RTL while placed timing at the slow corner is still more
+than about 5% short.
+
+What the figures rest on
+------------------------
+
+Every timing figure that involves a macro rests on the typical-only RAM views with a 10% derate,
+so it is an estimate. The macro powers are the specification's estimates. The cell and flop
+counts, the area, the outline, the chain length and the M6 counts are estimates until the first
+synthesis. The flop timing is taken from the kit's slow-corner Liberty at typical loads. The
+throughput margins assume evenly spread tag hashes, and the bench and the protocol models check
+the behaviour, not these rates.
