@@ -1,0 +1,288 @@
+Microarchitecture
+=================
+
+The block is one level, ``rmc``, built from the units below. Every unit runs on ``clk``.
+Behaviour at the ports is set in Interface and behaviour. This chapter describes how the
+RTL meets it and records the choices that the interface leaves open.
+
+=================  ===================  ==========================================================
+Module             Unit                 Function
+=================  ===================  ==========================================================
+``rmc_skid``       port registers       two-entry input register with a registered ready
+``rmc_out_reg``    port registers       two-entry output register driving the pins
+``rmc_req_pipe``   request pipeline     beat decode, stations 1 to 3, command formation, drain
+``rmc_remap``      remap table          candidate filter, lookups, deferred lookups, scrub, clear
+``rmc_wcb``        write buffer         address compare, allocation, ordering, drains, forwards
+``rmc_inflight``   in-flight reads      context of each read tag and the ordering compare
+``rmc_csc``        check-symbol cache   line state, probes, macro port, slice updates, write-back
+``rmc_ret_pipe``   return pipeline      return decode, answer or replay
+``rmc_merge``      merge unit           return stations 1 and 2 and the codeword mux
+``rmc_cfg``        configuration        packet decode, table entry encoding, region bases
+``rmc_popcount``   write buffer         balanced adder tree
+``rmc_secded_*``   remap table          encoder, syndrome and correction of remap entries
+wrappers           macros and cells     three macro types, clock gate, reset synchronizer
+=================  ===================  ==========================================================
+
+Ports and hold
+--------------
+
+Every input channel enters a two-entry skid register. Its ready is a flop that is high
+while the register will hold fewer than two entries after the current edge. The
+request skid also stores the write data and one bit that is the write slot's valid bit
+ANDed with ``west_wr_valid``. Every output channel leaves from a two-entry output
+register whose first entry drives the pins. The command register keeps its write flag
+in a flop that is low while the register is empty, so ``east_wr_valid`` comes straight
+from a flop.
+
+While any output register holds two entries, the signal ``hold`` is high. It is the OR
+of the three full flops and never depends on a ready pin. During hold no skid is
+popped, no station or state flop changes, no macro is written, and every macro wrapper
+reads its last read address again so that its read data stays on the pins. The skid
+registers keep taking transfers and the output registers keep being emptied.
+
+Request pipeline
+----------------
+
+A request passes the skid, stations 1 to 3 and the command register. The rows below
+name the logic after each of the first four.
+
+=====  ===================================================================================
+Row    Work
+=====  ===================================================================================
+0      decode, take decision, buffer compares of both slots, ordering compare of the write
+       slot against reads in flight, entry chosen and write data written into the buffer
+       macros, candidate ways of both slots, context of the read written
+1      read lookup on the remap macros, deferred write lookup queued, blocking count
+2      drain read address to the buffer macros, spare read and spare write placed in
+       empty slots
+3      command beat and write data into the command register
+=====  ===================================================================================
+
+A beat is taken when the skid holds one, the drain after reset has ended, no
+configuration packet is pending, the buffer has a free entry and no bubble is forced.
+A bubble is forced when a released write, a spare read or a spare write waits and
+neither station 1 nor station 2 holds an empty beat. Any command beat whose read slot
+or write slot is empty can carry that work, so a bubble is only needed under full
+traffic. A command beat is sent only when at least one of its slots is valid.
+
+Within an empty write slot a spare write goes first, then the oldest released write.
+A spare read takes an empty read slot. The spare read's address is formed in row 3 from
+the line's cache tag and the region base.
+
+Remap lookup
+------------
+
+The remap table keeps a copy of each way's valid bit and tag hash in flops (256 sets of
+four ways, three bits a way). Two read ports give the candidate ways of the read slot
+and of the write slot in row 0.
+
+=====  ===================================================================================
+Stage  Work
+=====  ===================================================================================
+L0     candidate ways from the flop copy (row 0)
+L1     macro ownership and addresses, macros read at the end of the cycle (row 1)
+L2     syndrome and parity of each macro's word (row 2)
+L3     correction of each way, tag compare, outcome of each lookup, scrub request (row 3)
+L4     lookup results to the read's context and to the buffer, cache probe of the read
+=====  ===================================================================================
+
+A read's lookup always takes its candidate macros. Writes whose set has a candidate
+way enter a queue, and its two oldest entries wait in two slots. In each cycle the
+older slot runs if all its candidate macros are free, and the younger runs if all of
+its candidates are free of the read, of the older slot and of a scrub write. A blocked
+older slot does not stop the younger one. Macros are given in this order: table clear,
+configuration write, scrub write, read lookup, older slot, younger slot.
+
+Each macro has its own syndrome logic, corrector and tag compare, and compares with the
+tag of the lookup that owns it in that cycle. Correction rebuilds the 29 used data bits
+from the syndrome. A corrected word is written back by re-encoding those bits, since
+bits 56:29 are zero in every valid entry.
+
+One scrub register holds the set and the corrected words of the flagged candidate ways
+of one lookup, the read's first. A lookup that finds an error while the register is
+occupied is corrected but not written back. The scrub write runs in a cycle in which no
+read lookup uses its macros and no configuration write is made. A configuration write
+to one of its ways removes that way from the register.
+
+A configuration packet is kept in ``rmc_cfg`` until the queue and both slots are empty
+and no lookup is in stages L1 to L3. The table write or the region base write is then
+made in one cycle, together with the flop copy of the way, and the next beat can be
+taken in the following cycle. After reset every set is written with zero (the encoding
+of all-zero data) on all four macros, one set a cycle for 256 cycles.
+
+Write-combining buffer
+----------------------
+
+An entry holds the line address and the state below. Entry n uses word n of the ten
+line macros and of the slice macro.
+
+==============  ==================================================================
+Field           Use
+==============  ==================================================================
+valid, newest   allocated; the entry that reads of its line match
+state           own (drains in its beat), held, ready (released), done (drained)
+count           signed count of blocking reads, and a flag while it is being summed
+older           entry of the same line that was newest at allocation
+wait drain      the older entry has not drained
+wait slice      the older entry's slice is not done
+pin             reads that will forward from the entry
+lookup, update  deferred lookup pending; slice update pending (remapped page)
+pointer         spare pointer found by the lookup
+==============  ==================================================================
+
+Row 0 decides each write slot from flops and the compare result. A write combines into
+the newest entry of its line when that entry is held and not pinned and the beat's read
+slot does not read the same line. Otherwise it takes the lowest free entry, which
+becomes the line's newest entry and links to the previous newest one. The new entry is
+held when an eligible read in flight matches it, when the beat's read slot reads the
+same line without forwarding, or when the previous newest entry is held or released.
+Only reads that neither forward nor already block an entry are eligible, because a
+read that blocks an older entry of the line holds the new one through the link.
+
+The matched reads are summed by a popcount in rows 1 to 3 and added to the entry's
+count. A read answered in the cycle of the compare is removed from the sum. Every
+matched read records the entry in its context, and its answer lowers the count one
+cycle later. A held entry is released when its count is zero, the sum has been added
+and its older entry has drained. Released entries enter a drain queue, one a cycle,
+and drain in order from it.
+
+A write that is not held drains in its own beat. The buffer macros are read in row 2
+unless a forward uses the read port in that cycle or the older entry of the line has
+not drained. The write then becomes ready (forward) or held (older entry) and its write
+slot leaves empty. Drain and slice-done events reach linked entries one cycle later.
+An entry is freed when it has drained, is not pinned, has no lookup or update pending,
+and no read in row 0 matches it.
+
+In-flight reads
+---------------
+
+Each read tag has a context in flops.
+
+==================  =============================================================
+Field               Use
+==================  =============================================================
+address             line address, compared with each write slot
+in compare          the read does not forward and is not answered
+blocking, entry     the buffer entry that the read blocks, or the entry it forwards
+forward             the read takes its data from the buffer
+remapped, uncorr.   lookup outcome
+has line, slot      cache line of the read, or the spare pointer while it has none
+==================  =============================================================
+
+The context has three read ports: all fields by the return's tag in row 0, the
+blocking fields again in row 1 because a write in the same cycle may have set them, and
+the cache tag of the oldest read waiting for a cache line.
+
+Check-symbol cache
+------------------
+
+Each line has a 13-bit tag, a state (free, filling, valid), a dirty bit, a reader count
+and a spare-read request bit. A line is pinned while it has readers, or is the line of
+the update engine's front or back stage, and a pinned line is never a victim.
+
+One probe runs in a cycle, in this order: the oldest waiting request, a read at L4, the
+update engine's front stage. A probe that misses takes the victim chosen in the
+previous cycle. Free lines come first, then clean ones, then dirty ones, and within a
+class the lowest and the highest index are taken in turn. A second choice stands in
+when the current probe takes the first one. A dirty line is a victim only while the
+write-back register is empty. Its two words are read into that register and its spare
+write leaves in an empty write slot. A spare read leaves only while the write-back
+register is empty and no victim is being read.
+
+Reads and updates that find no line wait in a queue in the order in which they probed.
+It holds the read tag of each waiting read and one mark for the front stage's update,
+so it has 129 places. While the queue is not empty:
+
+- its oldest request probes in every cycle, takes its line on a hit or any victim on a
+  miss, and leaves the queue,
+- a read at L4 in the same cycle joins the queue without a probe,
+- any other probe takes only a hit on a pinned line that the oldest request has not
+  claimed, and joins the queue otherwise,
+- when the oldest request finds no line it claims one. The claimed line takes no new pin
+  from another request and no further slice merge, so its pins only fall.
+
+A read granted a line by the queue has its context updated. A waiting read is replayed
+at each return until it has a valid line. The front stage does not take a new update
+while its own waits.
+
+================  ================================================================
+Macro port order  Access
+================  ================================================================
+1                 second fill word, in the cycle after a spare-read return
+2                 a dirty victim's two reads
+3                 the return's slice read, or the first fill word of a spare return
+4                 slice update read, then write
+================  ================================================================
+
+The return pipeline pauses (takes no return) while the second fill word, a victim read
+or an aged update is due. The second fill word goes ahead of victim reads because its
+data is in return station 1 only in that cycle.
+
+Slice updates run in two stages. The front stage takes a ready update from the buffer
+and probes its line. The back stage reads the cache word and the slice together, merges
+them, and keeps the word open. While it is open, ready updates of the same word are read
+from the slice macro and merged, one a cycle, without their own probe or cache access.
+The word is written when other update work waits, after three cycles without a merge,
+when its line is claimed, or when the access has waited 16 cycles. The merged updates
+are reported done one a cycle after the write.
+
+Return pipeline
+---------------
+
+=====  ===================================================================================
+Row    Work
+=====  ===================================================================================
+0      drop check, context read, forward read of the buffer macros or slice read of the
+       cache, first fill word, line into return station 1
+1      answer or replay, count and pin updates, codeword mux into station 2
+2      station 2 into the response register
+=====  ===================================================================================
+
+A return is dropped when the drain after reset has not ended or tag bit 8 is set. A
+read is answered when it forwards, is not remapped, is uncorrectable, or has a valid
+cache line. Otherwise it is replayed. A return waits one cycle when its own lookup
+finishes in the same cycle, which only a long hold of another output register allows.
+
+Reset
+-----
+
+The reset synchronizer has three stages for the port ready flops and a fourth flop for
+the rest of the logic. After the logic leaves reset the table clear takes 256 cycles.
+The drain ends when the clear is done and the registered ``east_idle`` is high.
+
+==========================================  ====================================================
+Event                                       Cycle
+==========================================  ====================================================
+``east_idle`` high after the clear          c
+``west_req_ready`` high                     from c + 2
+returns kept                                those taken at the edge that ends cycle c + 1, and
+                                            later
+==========================================  ====================================================
+
+Clock gating
+------------
+
+Skid entries, output register entries, return stations, the write-back register and the
+open cache word are loaded through ``rmc_clock_gate``. Other registers with enables are
+left to synthesis to gate. The test enable of every gate is ``scan_en``.
+
+Choices left open by the interface
+----------------------------------
+
+- A command beat with no valid slot is not sent.
+- Released writes, spare reads and spare writes use any empty slot of a command beat. A
+  spare write goes before a released write.
+- Released writes drain in the order of release. Releases of one cycle are queued
+  lowest entry first.
+- A beat is not taken while the buffer has no free entry, also when it has no write.
+- A write whose lookup is uncorrectable has its slice discarded.
+- At most one scrub waits. An error found while it waits is corrected but not written
+  back until a later lookup finds it again.
+- Both configuration operations wait for every lookup of earlier writes.
+- A write whose only matching reads are answered in the cycle of its compare is still
+  held, and drains later in an empty slot.
+- A write is not held by a read of its line in the same beat when that read forwards.
+  It takes a new entry, and is held only when the entry that the read forwards from is
+  held or released.
+- The oldest waiting request claims the lowest-numbered line that is not free.
+- A read at L4 that meets a probe of the oldest waiting request joins the queue.
