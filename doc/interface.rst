@@ -258,12 +258,16 @@ When bit 0 is low the slice field is zero. Both bits are never set together.
 The response data
 ~~~~~~~~~~~~~~~~~
 
-The response to a read of line ``a`` gives, for the line, the data of the last write to
+A read is answered when the return that answers it is taken. The response to a read
+of line ``a`` gives, for the line, the data of the last write to
 ``a`` that was taken before the read, or the line in DRAM if there was none. The read
 slot of a beat is taken before the write slot of the same beat. For a remapped page
 the slice is, likewise, the slice of the last earlier write to ``a``, or the slice in
 the spare region. The outcome of the lookup is the one given by the table as the
-configuration packets taken before the read left it.
+configuration packets taken before the read left it. A configuration write that changes
+a page's pointer does not move slices. After it, reads of the page take their slices
+from the new spare lines, and the slices written under the old pointer stay where
+they are.
 
 A response is not tied to request order. Responses leave in the order of their
 returns.
@@ -283,20 +287,24 @@ return to response              4 cycles (taken at edge k, leaves at edge k+4)
 
 A read's command always leaves in the read slot of the command beat formed from its
 request beat. A write's home write leaves in the write slot of that beat, unless the
-write is held or combined (see Ordering).
+write is held, combined or displaced by a forward (see Ordering).
 
-The following cases are contention and may lengthen the latency of the transfers that
-they delay:
+Once a request beat or a return has been taken, only a low ready at an output can
+delay it. Every output has a two-entry output register, and while one of them is full
+the whole block waits. Everything else that needs a free cycle is made by holding an
+input's ready low a cycle ahead, so it delays only transfers not yet taken:
 
-- an output whose ready is low. Every output has a two-entry output register. While
-  one of them is full the whole block waits, and no request or return is taken.
-- a bubble, a cycle in which the request pipeline takes no beat so that its command
-  slots can carry a spare read, a spare write or a released write.
-- a configuration packet, after which later beats wait for the table write.
-- a full write-combining buffer.
-- a pause of the return pipeline, in which it takes no return so that the cache macro
-  can serve a victim's read, a fill or an aged slice update.
+- a bubble, a cycle in which the request port takes no beat so that the command slots
+  can carry a spare read, a spare write or a released write.
+- a configuration packet. The request port takes no further beat until the packet has
+  taken effect.
+- a write-combining buffer without a free entry for the next beat.
+- a pause of the return port, in which it takes no return so that the cache macro can
+  serve a victim's reads, a fill or an aged slice update.
 - the table clear and the drain after reset.
+
+Every output offers its transfer until it is taken and holds its data stable while it
+waits.
 
 A write that is held or combined, and a read that is replayed, have no fixed latency.
 
@@ -315,14 +323,19 @@ while W is in the buffer                   response takes W's line and slice (a 
 read R in flight and not forwarded, then   W is held. Its home write and its slice update wait until
 write W of the same line                   every such older read has been answered. Its write slot
                                            leaves empty. It then drains in a later bubble.
-read and write of one line in one beat     the read is older, so the write is held behind it
-write W2 while W1 of the same line is      W2 is combined into W1's entry, which now holds W2's data.
-held and not pinned                        One home write leaves, with W2's data.
-write W2 while W1 of the same line is      W2 takes a new entry and is held behind W1. W2 never
-held and pinned                            drains, and its slice is never written, before W1's.
-read R while W1 and W2 of its line are     R forwards from the youngest write taken before it.
-in the buffer
-two writes to one line, neither held       both home writes leave in order, each at its latency
+read and write of one line in one beat     the read is older, so the write is held behind it, unless
+                                           the read forwards from an older buffered write
+write W2 while W1, the youngest buffered   W2 is combined into W1's entry, which now holds W2's data.
+write of the line, is held and has no      One home write leaves, with W2's data.
+forward pending
+write W2 while an older buffered write     W2 takes a new entry and is held behind every older held
+of the line is held with a forward         write of its line. W2 never drains, and its slice is never
+pending                                    written, before theirs.
+read R while W1 and W2 of its line are     R forwards from W2, the youngest write taken before it.
+in the buffer                              When a write takes a new entry, the older entries of its
+                                           line stop matching reads, although they still drain.
+two writes to one line, neither held       both home writes leave in order, each at its latency, and
+                                           their slices are written in the same order
 =========================================  ==========================================================
 
 Remote slices and the cache
@@ -334,26 +347,43 @@ flight that will take a slice from it, and the slice updates that have probed it
 not yet written it. A line with either count above zero is pinned and is never chosen
 as a victim.
 
-A read of a remapped page probes the cache after its lookup. On a hit the line is
-pinned for the read. On a miss the read allocates an unpinned line, and a spare read of
-that line is issued in the read slot of a bubble. If every line is pinned the read
-gets no line. The read's own command leaves at its latency in either case.
+A read of a remapped page that does not forward probes the cache after its lookup. On
+a hit, or on a line that is filling, the line is pinned for the read. On a miss the
+read allocates an unpinned line, and a spare read of that line is issued in the read
+slot of a bubble. If every line is pinned the read waits for a line (below). The
+read's own command leaves at its latency in every case. A forwarded read takes no
+cache line and is never replayed.
 
 At the read's return the slice is taken from the line if it is valid. Otherwise the
 return is not answered: the block offers ``east_replay_tag`` with the read's tag, and
-the scheduler must issue the read command again with the same address and tag. A read
-that found no line tries again to allocate one at its return. A spare read is never
-issued for a line whose write-back has not left.
+the scheduler must issue the read command again with the same address and tag. A
+replayed read keeps its line pinned until it is answered.
 
 A write to a remapped page updates its slice in the cached line, which becomes dirty.
-The update probes the cache once the write's deferred lookup is done and the write is
-not held. On a miss it allocates a line and waits for the fill. The write's buffer
+The update probes the cache once the write's deferred lookup is done, the write is not
+held, and every older buffered write of its line has written its slice, so slices of
+one line are written in the order of their writes. On a filling line it waits for the
+fill, and on a miss it allocates a line and waits for the fill. The write's buffer
 entry is kept until the update is written.
 
-A dirty victim is read into a write-back register first, and its spare write leaves in
-the write slot of a bubble. The fill's spare read is issued after that.
+Reads and updates that find no line to allocate wait in age order. A line that loses
+its last pin goes to the oldest waiting request. While any request waits, the line
+that the oldest one claims and every line without pins take no new pin from another
+request, so a waiting request is never overtaken for ever and every replay ends.
+
+A dirty victim is read into the write-back register first, and its spare write leaves
+in the write slot of a bubble. A dirty line is chosen as a victim only while the
+write-back register is empty, and the fill's spare read leaves only once it is empty,
+which keeps every spare read behind the write-back of its own line.
 
 A spare read's return fills its line and is not answered west.
+
+The cache macro makes one access a cycle. A remapped return takes one, a slice update
+two (a read and a write, since the macro has no write mask), and a fill or a
+write-back two. Returns come first. A slice update that has waited 16 cycles for the
+port takes it, and the return port pauses for those two cycles. With a warm cache,
+remapped reads and writes can each be up to a third of the traffic before the return
+rate falls.
 
 Remap lookups of writes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,13 +421,15 @@ Release follows the same count: readies may rise after the fourth edge at which
 block alone does the following.
 
 - Every read taken and not answered is lost and gets no response. Every write not yet
-  sent east, and every dirty slice not yet written back, is lost.
+  sent east, and every dirty slice not yet written back, is lost. A remapped line
+  written shortly before the reset can therefore read back later with a slice of an
+  older write.
 - After reset the block writes every remap entry invalid, which takes 256 cycles, and
   clears the region bases to zero.
 - ``east_ret_ready`` rises in the first cycle after reset. Every return taken before
   the drain below ends is dropped.
 - The drain ends at the first cycle after the table clear in which ``east_idle`` is
-  high. ``west_req_ready`` rises then. ``east_idle`` must be high only while the
+  high. ``west_req_ready`` rises within four cycles after that. ``east_idle`` must be high only while the
   scheduler holds no command of this block that it has not performed, and no read that
   it has not returned.
 
