@@ -101,3 +101,39 @@ $(BUILD)/eq/%/passed: $(BUILD)/eq/%/inputs.sha256
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/eqcheck.out"; exit 1; fi
 	grep -h "Verdict" $(@D)/eqcheck.out > $@
+
+# four-state simulation: no control output unknown after reset
+ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_DIR = $(BUILD)/xcheck
+
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	{ printf '%s\n' $(RTL_FILES) tb/macros/*.sv $(ASAP7_CELL_MODELS) tb/xcheck/rmc_xcheck_tb.sv; } > $(XCHECK_DIR)/files.f
+	poppy sim -f $(XCHECK_DIR)/files.f -Irtl --top rmc_xcheck_tb -nospecify --threads 4 > $(XCHECK_DIR)/run.log 2>&1; \
+	status=$$?; tail -5 $(XCHECK_DIR)/run.log; \
+	[ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(XCHECK_DIR)/run.log
+
+# scan shift through every chain of a layout netlist, in the simulator
+# The kit ships behavioural models of its RVT cells only, so the LVT and SLVT
+# names are mapped onto them in a run-time copy under the build folder.
+SCAN_NETLIST ?= $(BUILD)/pnr/6_final.v
+SCAN_CHAIN_REPORT ?= $(BUILD)/pnr/reports/scan_chains.rpt
+SCAN_DIR = $(BUILD)/scan
+ASAP7_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: scan-sim
+scan-sim:
+	mkdir -p $(SCAN_DIR)/models
+	for model in $(ASAP7_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	  name=$$(basename $$model .v); \
+	  cp $$model $(SCAN_DIR)/models/$$name.v; \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^primitive/,/^endprimitive/d' $$model > $(SCAN_DIR)/models/$${name}_L.v; \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^primitive/,/^endprimitive/d' $$model > $(SCAN_DIR)/models/$${name}_SL.v; \
+	done
+	awk '/^chain/ {printf "+length%s=%s\n", $$2, $$6}' $(SCAN_CHAIN_REPORT) > $(SCAN_DIR)/lengths.f
+	grep -v -E '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist.v
+	{ echo $(SCAN_DIR)/netlist.v; ls $(SCAN_DIR)/models/*.v; ls tb/macros/*.sv; echo tb/scan/rmc_scan_tb.sv; cat $(SCAN_DIR)/lengths.f; } > $(SCAN_DIR)/files.f
+	poppy sim -f $(SCAN_DIR)/files.f --top rmc_scan_tb -nospecify --threads 8 > $(SCAN_DIR)/run.log 2>&1; \
+	status=$$?; grep "^SCAN" $(SCAN_DIR)/run.log | tail -20; \
+	[ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_DIR)/run.log
