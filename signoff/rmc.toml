@@ -1,0 +1,71 @@
+include = "signoff/rmc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/rmc.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rmc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ports in shift mode, and ports that the locked entries leave out
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after the first global placement, and scan_out is tied low in the RTL until then"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "rst_n is asynchronous at the pin and passes a three-flop synchronizer"
