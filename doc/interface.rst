@@ -267,7 +267,8 @@ the spare region. The outcome of the lookup is the one given by the table as the
 configuration packets taken before the read left it. A configuration write that changes
 a page's pointer does not move slices. After it, reads of the page take their slices
 from the new spare lines, and the slices written under the old pointer stay where
-they are.
+they are. A line written while its page had no valid entry has no defined slice
+until it is written again under one.
 
 A response is not tied to request order. Responses leave in the order of their
 returns.
@@ -326,8 +327,9 @@ write W of the same line                   every such older read has been answer
 read and write of one line in one beat     the read is older, so the write is held behind it, unless
                                            the read forwards from an older buffered write
 write W2 while W1, the youngest buffered   W2 is combined into W1's entry, which now holds W2's data.
-write of the line, is held and has no      One home write leaves, with W2's data.
-forward pending
+write of the line, is held and has no      One home write leaves, with W2's data. W2 never combines
+forward pending                            into an entry taken before a configuration packet that W2
+                                           follows, because that entry's lookup predates the packet.
 write W2 while an older buffered write     W2 takes a new entry and is held behind every older held
 of the line is held with a forward         write of its line. W2 never drains, and its slice is never
 pending                                    written, before theirs.
