@@ -27,9 +27,10 @@ Ports and hold
 --------------
 
 Every input channel enters a two-entry skid register. Its ready is a flop that is high
-while the register will hold fewer than two entries after the current edge. The
-request skid also stores the write data and one bit that is the write slot's valid bit
-ANDed with ``west_wr_valid``. Every output channel leaves from a two-entry output
+while the register will hold fewer than two entries after the current edge and the
+unit behind the port lets it open (see Port decisions). The request skid also stores
+the write data and one bit that is the write slot's valid bit ANDed with
+``west_wr_valid``. Every output channel leaves from a two-entry output
 register whose first entry drives the pins. The command register keeps its write flag
 in a flop that is low while the register is empty, so ``east_wr_valid`` comes straight
 from a flop.
@@ -40,6 +41,45 @@ popped, no station or state flop changes, no macro is written, and every macro w
 reads its last read address again so that its read data stays on the pins. The skid
 registers keep taking transfers and the output registers keep being emptied.
 
+Port decisions
+~~~~~~~~~~~~~~
+
+Once a beat or a return is in a skid register, it goes on in the next cycle without a
+hold. Row 0 of each pipeline takes the head of its skid in every such cycle and never
+looks at the state of the block. Everything that needs a port to stop is therefore
+decided one cycle ahead, in the value that its ready flop takes at the next edge, and
+delays only transfers that have not been taken.
+
+=====================  =======  ============================================================
+Cause                  Port     Ready low in the next cycle while
+=====================  =======  ============================================================
+drain after reset      request  the drain has not ended
+configuration packet   request  a table or base packet is taken at this edge, or one waits
+                                to take effect
+buffer entries         request  fewer than three entries are free
+bubble                 request  one is asked for (see Request pipeline)
+second fill word       return   a spare return is taken at this edge, outside the drain
+victim reads           return   a victim read waits and the next cycle brings no free
+                                macro cycle
+aged slice update      return   the update is in its read or write state and the next
+                                cycle brings no free macro cycle that a victim leaves
+=====================  =======  ============================================================
+
+Three free entries cover the beat in row 0, the beat taken at this edge and the beat
+that the open port may take next, since the skid never holds two beats while its ready
+is high. A table or base packet is recognized by its kind and operation bits at the
+pins, and leaves the port closed until the cycle after its write is made, so no beat is
+ever taken behind it. Packets of other operations, and beats of kinds 2 and 3, do not
+close it.
+
+The next cycle brings a free macro cycle when the return skid will be empty after this
+edge and no first fill word is written in this cycle. Victim reads and slice updates
+also take free cycles that occur without a pause. An aged update asks for the pause
+while it reads too, which frees the cycle of its write two cycles later.
+
+A return waits in row 0 only after a hold, when the skid has kept a return behind a
+spare return or a return has reached row 0 in the cycle in which its own lookup ends.
+
 Request pipeline
 ----------------
 
@@ -49,7 +89,7 @@ name the logic after each of the first four.
 =====  ===================================================================================
 Row    Work
 =====  ===================================================================================
-0      decode, take decision, buffer compares of both slots, ordering compare of the write
+0      decode, buffer compares of both slots, ordering compare of the write
        slot against reads in flight, entry chosen and write data written into the buffer
        macros, candidate ways of both slots, context of the read written
 1      read lookup on the remap macros, deferred write lookup queued, blocking count
@@ -58,12 +98,16 @@ Row    Work
 3      command beat and write data into the command register
 =====  ===================================================================================
 
-A beat is taken when the skid holds one, the drain after reset has ended, no
-configuration packet is pending, the buffer has a free entry and no bubble is forced.
-A bubble is forced when a released write, a spare read or a spare write waits and
-neither station 1 nor station 2 holds an empty beat. Any command beat whose read slot
-or write slot is empty can carry that work, so a bubble is only needed under full
-traffic. A command beat is sent only when at least one of its slots is valid.
+Any command beat whose read slot or write slot is empty can carry a released write, a
+spare read or a spare write, so a bubble is only needed under full traffic. Four places
+can bring an empty slot of each kind to row 2: the skid when it will be empty after this
+edge, row 0, station 1 and station 2. A beat leaves its write slot empty when it has no
+write or its write does not drain in its own beat, and its read slot empty when it has
+no read. A bubble is asked for, by closing the request port for one cycle, while fewer
+empty slots of a kind are on their way than work of that kind waits, with both counts
+taken up to two. Write slot work is the released writes and the spare write, read slot
+work the lines with a spare read to issue. A command beat is sent only when at least
+one of its slots is valid.
 
 Within an empty write slot a spare write goes first, then the oldest released write.
 A spare read takes an empty read slot. The spare read's address is formed in row 3 from
@@ -87,27 +131,39 @@ L4     lookup results to the read's context and to the buffer, cache probe of th
 =====  ===================================================================================
 
 A read's lookup always takes its candidate macros. Writes whose set has a candidate
-way enter a queue, and its two oldest entries wait in two slots. In each cycle the
-older slot runs if all its candidate macros are free, and the younger runs if all of
-its candidates are free of the read, of the older slot and of a scrub write. A blocked
-older slot does not stop the younger one. Macros are given in this order: table clear,
-configuration write, scrub write, read lookup, older slot, younger slot.
+way enter a queue, and its oldest entries wait in a window of four slots. Empty slots
+are filled from the queue head, two a cycle, and an age matrix of the slots keeps the
+order in which they were filled. A slot that runs is filled again in the next cycle.
+In each cycle the oldest slot whose candidate macros are all free of the read runs,
+and the oldest of the others whose macros are also free of the first runs with it. So
+a blocked older lookup never stops a younger one, and two lookups of writes run in a
+cycle at most. Only configuration packets need the order of lookups, and they wait for
+every earlier one.
+
+Macros are given in this order: table clear, configuration write, read lookup, first
+slot, second slot, scrub write. The clear and a configuration write never meet a
+lookup, because they run only while none is in flight. A scrub write takes its macros
+only in a cycle in which no lookup uses them.
 
 Each macro has its own syndrome logic, corrector and tag compare, and compares with the
 tag of the lookup that owns it in that cycle. Correction rebuilds the 29 used data bits
 from the syndrome. A corrected word is written back by re-encoding those bits, since
-bits 56:29 are zero in every valid entry.
+bits 56:29 are zero in every valid entry. A word with a two-bit error never hits. Two
+flips at parity positions, or at position 0 and a zero data bit, leave the valid bit
+and the tag intact, so the compare alone would take such a word as a hit.
 
 One scrub register holds the set and the corrected words of the flagged candidate ways
 of one lookup, the read's first. A lookup that finds an error while the register is
 occupied is corrected but not written back. The scrub write runs in a cycle in which no
-read lookup uses its macros and no configuration write is made. A configuration write
+lookup uses its macros and no configuration write is made. A configuration write
 to one of its ways removes that way from the register.
 
-A configuration packet is kept in ``rmc_cfg`` until the queue and both slots are empty
+A configuration packet is kept in ``rmc_cfg`` until the queue and the slots are empty
 and no lookup is in stages L1 to L3. The table write or the region base write is then
-made in one cycle, together with the flop copy of the way, and the next beat can be
-taken in the following cycle. After reset every set is written with zero (the encoding
+made in one cycle, together with the flop copy of the way. The request port opens again
+in the cycle after the write. A packet right behind traffic keeps it closed for about
+four cycles, and one right behind another packet for two, more while deferred lookups
+of earlier writes wait. After reset every set is written with zero (the encoding
 of all-zero data) on all four macros, one set a cycle for 256 cycles.
 
 Write-combining buffer
@@ -120,6 +176,7 @@ line macros and of the slice macro.
 Field           Use
 ==============  ==================================================================
 valid, newest   allocated; the entry that reads of its line match
+same table      no configuration packet has taken effect since allocation
 state           own (drains in its beat), held, ready (released), done (drained)
 count           signed count of blocking reads, and a flag while it is being summed
 older           entry of the same line that was newest at allocation
@@ -131,13 +188,19 @@ pointer         spare pointer found by the lookup
 ==============  ==================================================================
 
 Row 0 decides each write slot from flops and the compare result. A write combines into
-the newest entry of its line when that entry is held and not pinned and the beat's read
-slot does not read the same line. Otherwise it takes the lowest free entry, which
-becomes the line's newest entry and links to the previous newest one. The new entry is
-held when an eligible read in flight matches it, when the beat's read slot reads the
-same line without forwarding, or when the previous newest entry is held or released.
-Only reads that neither forward nor already block an entry are eligible, because a
-read that blocks an older entry of the line holds the new one through the link.
+the newest entry of its line when that entry is held, not pinned and allocated after
+the last configuration packet, and the beat's read slot does not read the same line.
+Otherwise it takes the lowest free entry, which becomes the line's newest entry and
+links to the previous newest one. The new entry is held when an eligible read in flight
+matches it, when the beat's read slot reads the same line without forwarding, or when
+the previous newest entry is held or released. Only reads that neither forward nor
+already block an entry are eligible, because a read that blocks an older entry of the
+line holds the new one through the link.
+
+A held entry's lookup saw the table as it was when its own write was taken. A write
+taken after a table change therefore never combines into it, since its slice would go
+to the spare line of the old entry. It takes an entry of its own, held behind the
+older one, and looks the page up again.
 
 The matched reads are summed by a popcount in rows 1 to 3 and added to the entry's
 count. A read answered in the cycle of the compare is removed from the sum. Every
@@ -150,8 +213,9 @@ A write that is not held drains in its own beat. The buffer macros are read in r
 unless a forward uses the read port in that cycle or the older entry of the line has
 not drained. The write then becomes ready (forward) or held (older entry) and its write
 slot leaves empty. Drain and slice-done events reach linked entries one cycle later.
-An entry is freed when it has drained, is not pinned, has no lookup or update pending,
-and no read in row 0 matches it.
+An entry is freed when it has drained, is not pinned, has no update pending, has no
+lookup pending or gets the result of its lookup in this cycle with the page not
+remapped, and no read in row 0 matches it.
 
 In-flight reads
 ---------------
@@ -209,14 +273,17 @@ while its own waits.
 Macro port order  Access
 ================  ================================================================
 1                 second fill word, in the cycle after a spare-read return
-2                 a dirty victim's two reads
-3                 the return's slice read, or the first fill word of a spare return
+2                 the return's slice read, or the first fill word of a spare return
+3                 a dirty victim's two reads
 4                 slice update read, then write
 ================  ================================================================
 
-The return pipeline pauses (takes no return) while the second fill word, a victim read
-or an aged update is due. The second fill word goes ahead of victim reads because its
-data is in return station 1 only in that cycle.
+A return in row 0 always gets the macro. The second fill word is written in the cycle
+after its spare return, because its data is in return station 1 only in that cycle, and
+the return port is closed ahead of that cycle (see Port decisions). Victim reads and
+slice updates use the cycles that returns leave free, and the port is paused for them
+only when they would wait. A victim's line cannot be filled before it has been read,
+since its spare read leaves only once the write-back register is empty.
 
 Slice updates run in two stages. The front stage takes a ready update from the buffer
 and probes its line. The back stage reads the cache word and the slice together, merges
@@ -240,8 +307,7 @@ Row    Work
 
 A return is dropped when the drain after reset has not ended or tag bit 8 is set. A
 read is answered when it forwards, is not remapped, is uncorrectable, or has a valid
-cache line. Otherwise it is replayed. A return waits one cycle when its own lookup
-finishes in the same cycle, which only a long hold of another output register allows.
+cache line. Otherwise it is replayed.
 
 Reset
 -----
@@ -274,11 +340,16 @@ Choices left open by the interface
   spare write goes before a released write.
 - Released writes drain in the order of release. Releases of one cycle are queued
   lowest entry first.
-- A beat is not taken while the buffer has no free entry, also when it has no write.
+- The request port closes while fewer than three buffer entries are free, whatever
+  the beats hold.
+- A write does not combine into an entry allocated before the last configuration packet.
 - A write whose lookup is uncorrectable has its slice discarded.
 - At most one scrub waits. An error found while it waits is corrected but not written
   back until a later lookup finds it again.
 - Both configuration operations wait for every lookup of earlier writes.
+- Lookups of writes run in any order within the window of the four oldest.
+- A scrub write waits for a cycle in which no lookup uses its macros.
+- A spare return taken in the drain after reset does not pause the return port.
 - A write whose only matching reads are answered in the cycle of its compare is still
   held, and drains later in an empty slot.
 - A write is not held by a read of its line in the same beat when that read forwards.

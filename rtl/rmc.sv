@@ -1,7 +1,7 @@
 module rmc
   import rmc_pkg::*;
 #(
-  parameter int WCB_ENTRIES = 32
+  parameter int WCB_ENTRIES = 16
 ) (
   input logic clk,
   input logic rst_n,
@@ -75,6 +75,8 @@ module rmc
   logic take;
   logic pop;
   logic west_ready;
+  logic west_empty_next;
+  logic config_arrival;
 
   rmc_skid #(
     .WIDTH(WEST_SKID_W)
@@ -89,17 +91,24 @@ module rmc
     .in_data({west_req_data[WR_VALID_BIT] & west_wr_valid, west_req_data, west_wr_data}),
     .out_valid(beat_valid),
     .out_data({beat_write, beat, beat_data}),
-    .out_pop(pop)
+    .out_pop(pop),
+    .empty_next(west_empty_next)
   );
 
   assign west_req_ready = west_ready;
   assign west_wr_ready = west_ready;
+
+  // a table or base packet taken at this edge closes the port from the next cycle
+  assign config_arrival = west_req_valid & west_ready & (west_req_data[KIND_LSB +: 2] == KIND_CONFIG) & (west_req_data[OP_LSB + 1 +: 3] == 3'd0);
 
   // east skid
   logic return_valid;
   logic [EAST_TAG_W-1:0] return_tag;
   logic [LINE_W-1:0] return_line;
   logic return_pop;
+  logic return_open;
+  logic east_ready;
+  logic east_empty_next;
 
   rmc_skid #(
     .WIDTH(EAST_SKID_W)
@@ -108,32 +117,37 @@ module rmc
     .port_reset(port_reset),
     .reset(reset),
     .scan_en(scan_en),
-    .enable(1'b1),
+    .enable(return_open),
     .in_valid(east_ret_valid),
-    .in_ready(east_ret_ready),
+    .in_ready(east_ready),
     .in_data({east_ret_tag, east_ret_data}),
     .out_valid(return_valid),
     .out_data({return_tag, return_line}),
-    .out_pop(return_pop)
+    .out_pop(return_pop),
+    .empty_next(east_empty_next)
   );
+
+  assign east_ret_ready = east_ready;
 
   // request pipeline
   logic clear_done;
   logic drained;
+  logic drained_next;
   logic read_valid;
   logic [ADDR_W-1:0] read_addr;
   logic [READ_TAG_W-1:0] read_tag;
   logic write_valid;
   logic [ADDR_W-1:0] write_addr;
-  logic free_available;
+  logic free_room;
   logic read_forward;
   logic [ENTRY_W-1:0] read_entry;
   logic read_blocks;
   logic write_new;
   logic write_own;
   logic [ENTRY_W-1:0] write_entry;
-  logic config_busy;
+  logic config_done;
   logic drain_pending;
+  logic drain_more;
   logic own_drain_valid;
   logic [ENTRY_W-1:0] own_drain_entry;
   logic own_drain_granted;
@@ -141,6 +155,7 @@ module rmc
   logic bubble_drain_granted;
   logic [ADDR_W-1:0] bubble_drain_addr;
   logic spare_read_valid;
+  logic spare_read_more;
   logic [CACHE_TAG_W-1:0] spare_read_tag;
   logic [CACHE_LINE_W-1:0] spare_read_line;
   logic spare_read_accept;
@@ -165,7 +180,10 @@ module rmc
     .clear_done(clear_done),
     .east_idle(east_idle),
     .drained(drained),
+    .drained_next(drained_next),
     .west_open(west_open),
+    .config_arrival(config_arrival),
+    .skid_empty_next(west_empty_next),
     .beat_valid(beat_valid),
     .beat(beat),
     .beat_write(beat_write),
@@ -176,11 +194,12 @@ module rmc
     .read_tag(read_tag),
     .write_valid(write_valid),
     .write_addr(write_addr),
-    .free_available(free_available),
+    .free_room(free_room),
     .write_own(write_own),
     .write_entry(write_entry),
-    .config_busy(config_busy),
+    .config_done(config_done),
     .drain_pending(drain_pending),
+    .drain_more(drain_more),
     .own_drain_valid(own_drain_valid),
     .own_drain_entry(own_drain_entry),
     .own_drain_granted(own_drain_granted),
@@ -188,6 +207,7 @@ module rmc
     .bubble_drain_granted(bubble_drain_granted),
     .bubble_drain_addr(bubble_drain_addr),
     .spare_read_valid(spare_read_valid),
+    .spare_read_more(spare_read_more),
     .spare_read_tag(spare_read_tag),
     .spare_read_line(spare_read_line),
     .spare_read_accept(spare_read_accept),
@@ -221,7 +241,7 @@ module rmc
     .kind(beat[KIND_LSB +: 2]),
     .op(beat[OP_LSB +: 4]),
     .packet(beat[52:0]),
-    .busy(config_busy),
+    .done(config_done),
     .config_idle(config_idle),
     .table_write_request(table_write_request),
     .table_write_set(table_write_set),
@@ -391,13 +411,14 @@ module rmc
     .write_data(beat_data),
     .read_match(write_match),
     .lookup_needed(lookup_needed),
-    .free_available(free_available),
+    .free_room(free_room),
     .read_forward(read_forward),
     .read_entry(read_entry),
     .read_blocks(read_blocks),
     .write_new(write_new),
     .write_own(write_own),
     .write_entry(write_entry),
+    .config_done(config_done),
     .answer_valid(answer_valid),
     .answer_tag(answer_tag),
     .unblock_valid(unblock_valid),
@@ -410,6 +431,7 @@ module rmc
     .bubble_drain_addr(bubble_drain_addr),
     .drain_data(drain_data),
     .drain_pending(drain_pending),
+    .drain_more(drain_more),
     .forward_valid(forward_valid),
     .forward_entry(forward_entry),
     .forward_line(forward_line),
@@ -439,7 +461,8 @@ module rmc
   );
 
   // check-symbol cache
-  logic pause;
+  logic spare_arrival;
+  logic second_fill;
   logic slice_read;
   logic [CACHE_LINE_W-1:0] slice_read_line;
   logic slice_read_word;
@@ -452,6 +475,9 @@ module rmc
   logic reader_done;
   logic [CACHE_LINE_W-1:0] reader_done_line;
 
+  // a spare return taken at this edge pauses the return port for its second fill word,
+  // unless the drain after reset drops it
+  assign spare_arrival = east_ret_valid & east_ready & east_ret_tag[ETAG_SPARE_BIT] & drained_next;
 
   rmc_csc #(
     .ENTRY_W(ENTRY_W)
@@ -471,7 +497,10 @@ module rmc
     .grant_valid(grant_valid),
     .grant_tag(grant_tag),
     .grant_line(grant_line),
-    .pause(pause),
+    .spare_arrival(spare_arrival),
+    .return_empty_next(east_empty_next),
+    .return_open(return_open),
+    .second_fill(second_fill),
     .slice_read(slice_read),
     .slice_read_line(slice_read_line),
     .slice_read_word(slice_read_word),
@@ -502,6 +531,7 @@ module rmc
     .update_done(update_done),
     .update_done_entry(update_done_entry),
     .spare_read_valid(spare_read_valid),
+    .spare_read_more(spare_read_more),
     .spare_read_tag(spare_read_tag),
     .spare_read_line(spare_read_line),
     .spare_read_accept(spare_read_accept),
@@ -544,7 +574,7 @@ module rmc
     .context_offset(context_offset),
     .forward_valid(forward_valid),
     .forward_entry(forward_entry),
-    .pause(pause),
+    .second_fill(second_fill),
     .slice_read(slice_read),
     .slice_read_line(slice_read_line),
     .slice_read_word(slice_read_word),

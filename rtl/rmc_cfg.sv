@@ -9,7 +9,7 @@ module rmc_cfg
   input logic [1:0] kind,
   input logic [3:0] op,
   input logic [52:0] packet,
-  output logic busy,
+  output logic done,
 
   input logic config_idle,
   output logic table_write_request,
@@ -65,7 +65,10 @@ module rmc_cfg
     end
   end
 
-  assign busy = table_pending_q | base_pending_q;
+  assign done = (table_pending_q | base_pending_q) & config_idle;
+
+  // the port takes no beat behind a packet until it has taken effect
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && (table_pending_q || base_pending_q)));
 
   // table entry, encoded and then flipped
   logic [TAG_W-1:0] entry_tag;

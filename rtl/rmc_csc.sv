@@ -23,8 +23,13 @@ module rmc_csc
   output logic [READ_TAG_W-1:0] grant_tag,
   output logic [CACHE_LINE_W-1:0] grant_line,
 
+  // return port
+  input logic spare_arrival,
+  input logic return_empty_next,
+  output logic return_open,
+
   // row 0 of the return pipeline
-  output logic pause,
+  output logic second_fill,
   input logic slice_read,
   input logic [CACHE_LINE_W-1:0] slice_read_line,
   input logic slice_read_word,
@@ -61,6 +66,7 @@ module rmc_csc
 
   // spare commands in bubbles
   output logic spare_read_valid,
+  output logic spare_read_more,
   output logic [CACHE_TAG_W-1:0] spare_read_tag,
   output logic [CACHE_LINE_W-1:0] spare_read_line,
   input logic spare_read_accept,
@@ -405,9 +411,10 @@ module rmc_csc
   logic [CACHE_WORD_W-1:0] macro_rdata;
   logic fill_ok;
 
-  assign pause = fill2_q | victim_q | (back_aged & ((back_state_q == BACK_READ) | (back_state_q == BACK_OPEN)));
+  // returns come first, then victim reads, then slice updates
+  assign second_fill = fill2_q;
   assign return_use = slice_read | fill;
-  assign victim_go = victim_q & ~fill2_q;
+  assign victim_go = victim_q & ~fill2_q & ~return_use;
   assign port_free = ~fill2_q & ~victim_q & ~return_use;
   assign update_read_go = (back_state_q == BACK_READ) & port_free & ~forward_busy;
   assign update_write_go = (back_state_q == BACK_OPEN) & ~join_go & ~join_pending_q & want_write & port_free & (done_q == '0);
@@ -423,9 +430,6 @@ module rmc_csc
       macro_addr = {fill2_line_q, 1'b1};
       macro_wdata = fill_high;
     end
-    else if (victim_q) begin
-      macro_addr = {victim_line_q, victim_step_q};
-    end
     else if (slice_read) begin
       macro_addr = {slice_read_line, slice_read_word};
     end
@@ -435,6 +439,9 @@ module rmc_csc
       macro_addr = {fill_line, 1'b0};
       macro_wdata = fill_low;
     end
+    else if (victim_q) begin
+      macro_addr = {victim_line_q, victim_step_q};
+    end
     else if (update_write_go) begin
       macro_we = 1'b1;
     end
@@ -442,6 +449,21 @@ module rmc_csc
       macro_ce = 1'b0;
     end
   end
+
+  // return pauses
+  // A pause is asked a cycle ahead, by the return port's ready, so that no return already
+  // taken waits for the macro. A spare return pauses the port for its second fill word.
+  // Victim reads, and an aged slice update behind them, pause it while the next cycle
+  // brings no free macro cycle anyway. An aged update that reads in this cycle pauses it
+  // too, which frees the cycle of its write.
+  logic free_next;
+  logic victim_pause;
+  logic update_pause;
+
+  assign free_next = return_empty_next & ~fill;
+  assign victim_pause = victim_q & ~free_next;
+  assign update_pause = back_aged & ((back_state_q == BACK_READ) | (back_state_q == BACK_OPEN)) & ~(free_next & ~victim_q);
+  assign return_open = ~spare_arrival & ~victim_pause & ~update_pause;
 
   rmc_sram_64x256 ram (
     .clk(clk),
@@ -459,6 +481,7 @@ module rmc_csc
   logic [CACHE_LINES-1:0] issue_ready;
   logic [CACHE_LINES-1:0] issue_onehot;
   logic issue_valid_q;
+  logic issue_more_q;
   logic [CACHE_LINE_W-1:0] issue_line_q;
   logic [ADDR_W-1:0] write_back_addr_q;
 
@@ -474,9 +497,11 @@ module rmc_csc
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid_q <= 1'b0;
+      issue_more_q <= 1'b0;
     end
     else if (advance) begin
       issue_valid_q <= |issue_ready;
+      issue_more_q <= several(issue_ready);
     end
   end
 
@@ -488,6 +513,7 @@ module rmc_csc
   end
 
   assign spare_read_valid = issue_valid_q;
+  assign spare_read_more = issue_more_q;
   assign spare_read_line = issue_line_q;
   assign spare_read_tag = tag_q[issue_line_q];
   assign spare_write_valid = wb_send_q;

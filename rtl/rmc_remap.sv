@@ -51,11 +51,6 @@ module rmc_remap
   output logic [1:0][POINTER_W-1:0] deferred_result_pointer
 );
 
-  localparam int OWNER_NONE = 0;
-  localparam int OWNER_READ = 1;
-  localparam int OWNER_A = 2;
-  localparam int OWNER_B = 3;
-
   logic advance;
   assign advance = ~hold;
 
@@ -178,70 +173,69 @@ module rmc_remap
     end
   end
 
-  // two oldest deferred lookups
-  logic [1:0] slot_valid_q;
-  logic [1:0][ENTRY_W-1:0] slot_entry_q;
-  logic [1:0][WAYS-1:0] slot_cand_q;
-  logic [1:0][ADDR_W-1:SET_LSB] slot_addr_q;
-  logic older_slot_q;
-  logic [1:0] slot_go;
-  logic [1:0] slot_free;
-  logic [1:0] slot_fill;
-  logic [1:0] slot_from_next;
-  logic older_slot_next;
+  // window of the four oldest deferred lookups, any two of which may run in a cycle
+  // Empty slots are filled from the queue head in order, and an age matrix keeps their
+  // order. A slot that runs is filled again only in the next cycle, which keeps the late
+  // arbitration off the queue pointers.
+  localparam int SLOTS = 4;
 
-  assign slot_free = ~slot_valid_q | slot_go;
+  logic [SLOTS-1:0] slot_valid_q;
+  logic [SLOTS-1:0][ENTRY_W-1:0] slot_entry_q;
+  logic [SLOTS-1:0][WAYS-1:0] slot_cand_q;
+  logic [SLOTS-1:0][ADDR_W-1:SET_LSB] slot_addr_q;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_older_q;
+  logic [SLOTS-1:0] slot_go;
+  logic [SLOTS-1:0] fill_head;
+  logic [SLOTS-1:0] fill_next;
 
-  always_comb begin
-    slot_fill = '0;
-    slot_from_next = '0;
-    older_slot_next = older_slot_q;
-    pops = 2'd0;
-    if (slot_free == 2'b11) begin
-      older_slot_next = 1'b0;
-      if (count_q != '0) begin
-        slot_fill[0] = 1'b1;
-        pops = 2'd1;
-      end
-      if (count_q > (ENTRY_W + 1)'(1)) begin
-        slot_fill[1] = 1'b1;
-        slot_from_next[1] = 1'b1;
-        pops = 2'd2;
+  function automatic logic [SLOTS-1:0] lowest_slot(input logic [SLOTS-1:0] bits);
+    logic [SLOTS-1:0] onehot;
+    logic found;
+    onehot = '0;
+    found = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (bits[i] && !found) begin
+        onehot[i] = 1'b1;
+        found = 1'b1;
       end
     end
-    else if (slot_free != 2'b00) begin
-      older_slot_next = slot_free[0];
-      if (count_q != '0) begin
-        slot_fill = slot_free;
-        pops = 2'd1;
-      end
-    end
-  end
+    return onehot;
+  endfunction
 
+  assign fill_head = (count_q != '0) ? lowest_slot(~slot_valid_q) : '0;
+  assign fill_next = (count_q > (ENTRY_W + 1)'(1)) ? lowest_slot(~slot_valid_q & ~lowest_slot(~slot_valid_q)) : '0;
+  assign pops = 2'(|fill_head) + 2'(|fill_next);
+
+  // a filled slot is younger than every slot it finds, and the head is older than the next
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid_q <= '0;
-      older_slot_q <= 1'b0;
     end
     else if (advance) begin
-      slot_valid_q <= ~slot_free | slot_fill;
-      older_slot_q <= older_slot_next;
+      slot_valid_q <= (slot_valid_q & ~slot_go) | fill_head | fill_next;
+      for (int i = 0; i < SLOTS; i++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          if (i != j && (fill_head[j] || fill_next[j])) begin
+            slot_older_q[i][j] <= ~(fill_head[i] | fill_next[i]) | (fill_head[i] & fill_next[j]);
+          end
+          else if (i != j && (fill_head[i] || fill_next[i])) begin
+            slot_older_q[i][j] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
-  // a slot's address is read from the buffer as the slot is filled
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      fill_entry[k] = fifo_entry_q[slot_from_next[k] ? head_next : head_q];
-    end
-  end
+  // the buffer gives the address of each queue head as it is read
+  assign fill_entry[0] = fifo_entry_q[head_q];
+  assign fill_entry[1] = fifo_entry_q[head_next];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (advance && slot_fill[k]) begin
-        slot_entry_q[k] <= fill_entry[k];
-        slot_cand_q[k] <= fifo_cand_q[slot_from_next[k] ? head_next : head_q];
-        slot_addr_q[k] <= fill_addr[k];
+    for (int i = 0; i < SLOTS; i++) begin
+      if (advance && (fill_head[i] || fill_next[i])) begin
+        slot_entry_q[i] <= fill_next[i] ? fill_entry[1] : fill_entry[0];
+        slot_cand_q[i] <= fill_next[i] ? fifo_cand_q[head_next] : fifo_cand_q[head_q];
+        slot_addr_q[i] <= fill_next[i] ? fill_addr[1] : fill_addr[0];
       end
     end
   end
@@ -280,33 +274,71 @@ module rmc_remap
   end
 
   // arbitration of the four macros
+  // Lookups take their macros first, and a scrub write takes only macros that no lookup
+  // uses in that cycle. The clear and a table write run only while no lookup is in flight.
   logic l2_busy;
   logic l3_busy;
   logic table_go;
   logic scrub_go;
   logic [WAYS-1:0] read_use;
+  logic [WAYS-1:0] lookup_use;
   logic [WAYS-1:0] scrub_use;
   logic [WAYS-1:0] table_use;
-  logic [WAYS-1:0] busy_first;
 
   // a configuration packet waits for every lookup of earlier slots
   assign config_idle = ~clear_active_q & (count_q == '0) & (slot_valid_q == '0) & ~l1_push_q & ~l1_read_valid_q & ~l2_busy & ~l3_busy;
   assign table_go = table_write_request & config_idle;
   assign read_use = l1_read_valid_q ? l1_read_cand_q : '0;
-  assign scrub_go = scrub_valid_q & ~clear_active_q & ~table_go & ((scrub_mask_q & read_use) == '0);
-  assign scrub_use = scrub_go ? scrub_mask_q : '0;
   assign table_use = table_go ? (WAYS'(1) << table_write_way) : '0;
-  assign busy_first = read_use | scrub_use | table_use;
 
-  // a blocked older lookup does not stop the younger one
+  // The oldest slot whose macros are free of the read runs first. The next oldest runs as
+  // well when its macros are also free of the first, so a blocked older lookup stops no
+  // younger one.
+  logic [SLOTS-1:0][SLOTS-1:0] overlap;
+  logic [SLOTS-1:0] can_first;
+  logic [SLOTS-1:0] first;
+  logic [SLOTS-1:0] can_second;
+  logic [SLOTS-1:0] second;
+  logic [WAYS-1:0] first_use;
+  logic [WAYS-1:0] second_use;
+
+  function automatic logic [SLOTS-1:0] oldest_slot(input logic [SLOTS-1:0] ready, input logic [SLOTS-1:0][SLOTS-1:0] older);
+    logic [SLOTS-1:0] onehot;
+    for (int i = 0; i < SLOTS; i++) begin
+      onehot[i] = ready[i];
+      for (int j = 0; j < SLOTS; j++) begin
+        if (j != i) begin
+          onehot[i] = onehot[i] & ~(ready[j] & older[j][i]);
+        end
+      end
+    end
+    return onehot;
+  endfunction
+
   always_comb begin
-    logic first_go;
-    logic second_go;
-    first_go = slot_valid_q[older_slot_q] & ~clear_active_q & ~table_go & ((slot_cand_q[older_slot_q] & busy_first) == '0);
-    second_go = slot_valid_q[~older_slot_q] & ~clear_active_q & ~table_go & ((slot_cand_q[~older_slot_q] & (busy_first | (first_go ? slot_cand_q[older_slot_q] : '0))) == '0);
-    slot_go[older_slot_q] = first_go;
-    slot_go[~older_slot_q] = second_go;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        overlap[i][j] = (j != i) & ((slot_cand_q[i] & slot_cand_q[j]) != '0);
+      end
+      can_first[i] = slot_valid_q[i] & ((slot_cand_q[i] & read_use) == '0);
+    end
+    first = oldest_slot(can_first, slot_older_q);
+    for (int i = 0; i < SLOTS; i++) begin
+      can_second[i] = can_first[i] & ~first[i] & ((first & overlap[i]) == '0);
+    end
+    second = oldest_slot(can_second, slot_older_q);
+    first_use = '0;
+    second_use = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      first_use = first_use | (first[i] ? slot_cand_q[i] : '0);
+      second_use = second_use | (second[i] ? slot_cand_q[i] : '0);
+    end
   end
+
+  assign slot_go = first | second;
+  assign lookup_use = read_use | first_use | second_use;
+  assign scrub_go = scrub_valid_q & ~clear_active_q & ~table_go & ((scrub_mask_q & lookup_use) == '0);
+  assign scrub_use = scrub_go ? scrub_mask_q : '0;
 
   assign state_write = clear_active_q | table_go;
   assign state_set = clear_active_q ? clear_set_q : table_write_set;
@@ -314,7 +346,6 @@ module rmc_remap
   assign state_valid = ~clear_active_q & table_write_valid;
   assign state_hash = clear_active_q ? 2'b00 : table_write_hash;
 
-  logic [WAYS-1:0][1:0] owner;
   logic [WAYS-1:0][63:0] macro_rdata;
 
   for (genvar w = 0; w < WAYS; w++) begin : way
@@ -323,16 +354,15 @@ module rmc_remap
     logic [SET_W-1:0] addr;
     logic [63:0] wdata;
 
+    // the slot that owns the macro, if any, with the scrub's set as the idle address
+    logic [SLOTS-1:0] own;
+    logic [SET_W-1:0] slot_set;
+
     always_comb begin
-      owner[w] = 2'(OWNER_NONE);
-      if (read_use[w]) begin
-        owner[w] = 2'(OWNER_READ);
-      end
-      else if (slot_go[0] && slot_cand_q[0][w]) begin
-        owner[w] = 2'(OWNER_A);
-      end
-      else if (slot_go[1] && slot_cand_q[1][w]) begin
-        owner[w] = 2'(OWNER_B);
+      slot_set = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        own[i] = slot_go[i] & slot_cand_q[i][w];
+        slot_set = slot_set | (own[i] ? slot_addr_q[i][SET_LSB +: SET_W] : '0);
       end
     end
 
@@ -343,22 +373,19 @@ module rmc_remap
       else if (table_use[w]) begin
         addr = table_write_set;
       end
-      else if (scrub_use[w]) begin
-        addr = scrub_set_q;
-      end
-      else if (owner[w] == 2'(OWNER_READ)) begin
+      else if (read_use[w]) begin
         addr = l1_read_addr_q[SET_LSB +: SET_W];
       end
-      else if (owner[w] == 2'(OWNER_A)) begin
-        addr = slot_addr_q[0][SET_LSB +: SET_W];
+      else if (own != '0) begin
+        addr = slot_set;
       end
       else begin
-        addr = slot_addr_q[1][SET_LSB +: SET_W];
+        addr = scrub_set_q;
       end
     end
 
     assign we = clear_active_q | table_use[w] | scrub_use[w];
-    assign ce = we | (owner[w] != 2'(OWNER_NONE));
+    assign ce = we | lookup_use[w];
     assign wdata = clear_active_q ? 64'd0 : (table_use[w] ? table_write_word : scrub_word[w]);
 
     rmc_sram_256x64 ram (
@@ -417,18 +444,32 @@ module rmc_remap
   logic [1:0] l2_deferred_valid_q;
   logic [1:0][ENTRY_W-1:0] l2_deferred_entry_q;
   logic [1:0][ADDR_W-1:SET_LSB] l2_deferred_addr_q;
-  logic [WAYS-1:0][1:0] l2_owner_q;
+  logic [2:0][WAYS-1:0] l2_use_q;
+  logic [1:0][ENTRY_W-1:0] go_entry;
+  logic [1:0][ADDR_W-1:SET_LSB] go_addr;
+
+  // the read is lookup 0, the first and second slot chosen are lookups 1 and 2
+  always_comb begin
+    go_entry = '0;
+    go_addr = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      go_entry[0] = go_entry[0] | (first[i] ? slot_entry_q[i] : '0);
+      go_entry[1] = go_entry[1] | (second[i] ? slot_entry_q[i] : '0);
+      go_addr[0] = go_addr[0] | (first[i] ? slot_addr_q[i] : '0);
+      go_addr[1] = go_addr[1] | (second[i] ? slot_addr_q[i] : '0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       l2_read_valid_q <= 1'b0;
       l2_deferred_valid_q <= '0;
-      l2_owner_q <= '0;
+      l2_use_q <= '0;
     end
     else if (advance) begin
       l2_read_valid_q <= l1_read_valid_q;
-      l2_deferred_valid_q <= slot_go;
-      l2_owner_q <= owner;
+      l2_deferred_valid_q <= {|second, |first};
+      l2_use_q <= {second_use, first_use, read_use};
     end
   end
 
@@ -437,8 +478,8 @@ module rmc_remap
       l2_read_tag_q <= l1_read_tag_q;
       l2_read_addr_q <= l1_read_addr_q;
       l2_read_forward_q <= l1_read_forward_q;
-      l2_deferred_entry_q <= slot_entry_q;
-      l2_deferred_addr_q <= slot_addr_q;
+      l2_deferred_entry_q <= go_entry;
+      l2_deferred_addr_q <= go_addr;
     end
   end
 
@@ -468,7 +509,7 @@ module rmc_remap
   logic [1:0] l3_deferred_valid_q;
   logic [1:0][ENTRY_W-1:0] l3_deferred_entry_q;
   logic [1:0][ADDR_W-1:SET_LSB] l3_deferred_addr_q;
-  logic [WAYS-1:0][1:0] l3_owner_q;
+  logic [2:0][WAYS-1:0] l3_use_q;
   logic [WAYS-1:0][5:0] l3_syndrome_q;
   logic [WAYS-1:0] l3_odd_q;
   logic [WAYS-1:0][ENTRY_USED_W-1:0] l3_raw_q;
@@ -477,12 +518,12 @@ module rmc_remap
     if (reset) begin
       l3_read_valid_q <= 1'b0;
       l3_deferred_valid_q <= '0;
-      l3_owner_q <= '0;
+      l3_use_q <= '0;
     end
     else if (advance) begin
       l3_read_valid_q <= l2_read_valid_q;
       l3_deferred_valid_q <= l2_deferred_valid_q;
-      l3_owner_q <= l2_owner_q;
+      l3_use_q <= l2_use_q;
     end
   end
 
@@ -503,7 +544,7 @@ module rmc_remap
 
   logic [WAYS-1:0] single;
   logic [WAYS-1:0] double;
-  logic [WAYS-1:0] hit;
+  logic [2:0][WAYS-1:0] hit;
   logic [2:0][ADDR_W-1:SET_LSB] lookup_addr;
   logic [2:0] lookup_remapped;
   logic [2:0] lookup_uncorrectable;
@@ -516,6 +557,7 @@ module rmc_remap
 
   for (genvar w = 0; w < WAYS; w++) begin : compare
     logic [TAG_W-1:0] owner_tag;
+    logic match;
 
     rmc_secded_fix fixer (
       .raw(l3_raw_q[w]),
@@ -526,15 +568,24 @@ module rmc_remap
       .double(double[w])
     );
 
+    // each macro serves one lookup, and a word with a two-bit error never hits
     always_comb begin
-      case (l3_owner_q[w])
-        2'(OWNER_A): owner_tag = lookup_addr[1][TAG_LSB +: TAG_W];
-        2'(OWNER_B): owner_tag = lookup_addr[2][TAG_LSB +: TAG_W];
-        default: owner_tag = lookup_addr[0][TAG_LSB +: TAG_W];
-      endcase
+      if (l3_use_q[1][w]) begin
+        owner_tag = lookup_addr[1][TAG_LSB +: TAG_W];
+      end
+      else if (l3_use_q[2][w]) begin
+        owner_tag = lookup_addr[2][TAG_LSB +: TAG_W];
+      end
+      else begin
+        owner_tag = lookup_addr[0][TAG_LSB +: TAG_W];
+      end
     end
 
-    assign hit[w] = (l3_owner_q[w] != 2'(OWNER_NONE)) & fixed[w][ENTRY_VALID_BIT] & (fixed[w][TAG_W-1:0] == owner_tag);
+    assign match = ~double[w] & fixed[w][ENTRY_VALID_BIT] & (fixed[w][TAG_W-1:0] == owner_tag);
+
+    for (genvar x = 0; x < 3; x++) begin : lookup
+      assign hit[x][w] = l3_use_q[x][w] & match;
+    end
   end
 
   always_comb begin
@@ -544,15 +595,13 @@ module rmc_remap
       lookup_single[x] = '0;
       lookup_uncorrectable[x] = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
-        if (l3_owner_q[w] == 2'(x + 1)) begin
-          lookup_single[x][w] = single[w];
-          if (hit[w]) begin
-            lookup_remapped[x] = 1'b1;
-            lookup_pointer[x] = lookup_pointer[x] | fixed[w][ENTRY_POINTER_LSB +: POINTER_W];
-          end
-          if (double[w]) begin
-            lookup_uncorrectable[x] = 1'b1;
-          end
+        lookup_single[x][w] = l3_use_q[x][w] & single[w];
+        if (hit[x][w]) begin
+          lookup_remapped[x] = 1'b1;
+          lookup_pointer[x] = lookup_pointer[x] | fixed[w][ENTRY_POINTER_LSB +: POINTER_W];
+        end
+        if (l3_use_q[x][w] && double[w]) begin
+          lookup_uncorrectable[x] = 1'b1;
         end
       end
       lookup_uncorrectable[x] = lookup_uncorrectable[x] & ~lookup_remapped[x];

@@ -11,9 +11,12 @@ module rmc_req_pipe
   input logic clear_done,
   input logic east_idle,
   output logic drained,
+  output logic drained_next,
   output logic west_open,
 
   // west skid
+  input logic config_arrival,
+  input logic skid_empty_next,
   input logic beat_valid,
   input logic [BEAT_W-1:0] beat,
   input logic beat_write,
@@ -26,13 +29,14 @@ module rmc_req_pipe
   output logic [READ_TAG_W-1:0] read_tag,
   output logic write_valid,
   output logic [ADDR_W-1:0] write_addr,
-  input logic free_available,
+  input logic free_room,
   input logic write_own,
   input logic [ENTRY_W-1:0] write_entry,
-  input logic config_busy,
+  input logic config_done,
 
   // work that needs an empty slot
   input logic drain_pending,
+  input logic drain_more,
 
   // row 2
   output logic own_drain_valid,
@@ -42,6 +46,7 @@ module rmc_req_pipe
   input logic bubble_drain_granted,
   input logic [ADDR_W-1:0] bubble_drain_addr,
   input logic spare_read_valid,
+  input logic spare_read_more,
   input logic [CACHE_TAG_W-1:0] spare_read_tag,
   input logic [CACHE_LINE_W-1:0] spare_read_line,
   output logic spare_read_accept,
@@ -66,7 +71,6 @@ module rmc_req_pipe
   // drain after reset
   logic idle_q;
   logic drained_q;
-  logic drained_next;
 
   always_ff @(posedge clk) begin
     idle_q <= east_idle;
@@ -84,17 +88,14 @@ module rmc_req_pipe
   end
 
   assign drained = drained_q;
-  assign west_open = drained_next & ~reset;
 
   // row 0
+  // Row 0 takes the head of the skid in every cycle without a hold. Whatever must stop
+  // the port is decided a cycle ahead in its ready flop, so only beats not yet taken wait.
   logic traffic;
-  logic empty1_q;
-  logic empty2_q;
-  logic bubble;
 
   assign traffic = beat[KIND_LSB +: 2] == KIND_TRAFFIC;
-  assign bubble = (drain_pending | spare_read_valid | spare_write_valid) & ~empty1_q & ~empty2_q;
-  assign take = beat_valid & drained_q & ~config_busy & ~bubble & free_available;
+  assign take = beat_valid;
   assign pop = take & advance;
   assign read_valid = traffic & beat[RD_VALID_BIT];
   assign read_addr = beat[RD_ADDR_LSB +: ADDR_W];
@@ -120,20 +121,50 @@ module rmc_req_pipe
     if (reset) begin
       read1_q <= 1'b0;
       own1_q <= 1'b0;
-      empty1_q <= 1'b1;
       read2_q <= 1'b0;
       own2_q <= 1'b0;
-      empty2_q <= 1'b1;
     end
     else if (advance) begin
       read1_q <= take & read_valid;
       own1_q <= take & write_own;
-      empty1_q <= ~(take & (read_valid | write_valid));
       read2_q <= read1_q;
       own2_q <= own1_q;
-      empty2_q <= empty1_q;
     end
   end
+
+  // port ready
+  // A configuration packet closes the port until it has taken effect. A bubble is asked
+  // for when the empty slots of a kind already on their way to row 2 are fewer than the
+  // waiting work of that kind, counted up to two.
+  logic config_wait_q;
+  logic config_wait_next;
+  logic [3:0] read_holes;
+  logic [3:0] write_holes;
+  logic write_work;
+  logic write_work_more;
+  logic bubble;
+
+  function automatic logic two_of(input logic [3:0] bits);
+    return (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+  endfunction
+
+  assign config_wait_next = config_arrival | (config_wait_q & ~(config_done & advance));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_wait_q <= 1'b0;
+    end
+    else begin
+      config_wait_q <= config_wait_next;
+    end
+  end
+
+  assign read_holes = {skid_empty_next, ~(beat_valid & read_valid), ~read1_q, ~read2_q};
+  assign write_holes = {skid_empty_next, ~(beat_valid & write_valid), ~own1_q, ~own2_q};
+  assign write_work = drain_pending | spare_write_valid;
+  assign write_work_more = drain_more | (drain_pending & spare_write_valid);
+  assign bubble = (write_work & ~(|write_holes)) | (write_work_more & ~two_of(write_holes)) | (spare_read_valid & ~(|read_holes)) | (spare_read_more & ~two_of(read_holes));
+  assign west_open = drained_next & ~reset & ~config_wait_next & free_room & ~bubble;
 
   always_ff @(posedge clk) begin
     if (advance) begin

@@ -29,7 +29,7 @@ module rmc_ret_pipe
   // buffer and cache in row 0
   output logic forward_valid,
   output logic [ENTRY_W-1:0] forward_entry,
-  input logic pause,
+  input logic second_fill,
   output logic slice_read,
   output logic [CACHE_LINE_W-1:0] slice_read_line,
   output logic slice_read_word,
@@ -66,9 +66,10 @@ module rmc_ret_pipe
   logic read_return;
   logic spare_return;
 
-  // a return waits a cycle when its own lookup ends in this cycle, which only a long hold allows
+  // The port is paused ahead of a second fill word, and a return meets its own lookup
+  // in row 0 only behind a hold, so a return waits here only after a hold.
   assign race = ~return_tag[ETAG_SPARE_BIT] & lookup_valid & (lookup_tag == return_tag[READ_TAG_W-1:0]);
-  assign take = return_valid & ~pause & ~race;
+  assign take = return_valid & ~second_fill & ~race;
   assign keep = drained & ~return_tag[ETAG_RESERVED_BIT];
   assign read_return = take & keep & ~return_tag[ETAG_SPARE_BIT];
   assign spare_return = take & keep & return_tag[ETAG_SPARE_BIT];

@@ -11,7 +11,8 @@ module rmc_skid #(
   input logic [WIDTH-1:0] in_data,
   output logic out_valid,
   output logic [WIDTH-1:0] out_data,
-  input logic out_pop
+  input logic out_pop,
+  output logic empty_next
 );
 
   logic valid0_q;
@@ -82,5 +83,6 @@ module rmc_skid #(
   assign in_ready = ready_q;
   assign out_valid = valid0_q;
   assign out_data = entry0_q;
+  assign empty_next = count_next == 2'd0;
 
 endmodule

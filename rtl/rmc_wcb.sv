@@ -17,13 +17,16 @@ module rmc_wcb
   input logic [CODE_W-1:0] write_data,
   input logic [READS-1:0] read_match,
   input logic lookup_needed,
-  output logic free_available,
+  output logic free_room,
   output logic read_forward,
   output logic [ENTRY_W-1:0] read_entry,
   output logic read_blocks,
   output logic write_new,
   output logic write_own,
   output logic [ENTRY_W-1:0] write_entry,
+
+  // configuration packet taking effect
+  input logic config_done,
 
   // reads answered by the return pipeline
   input logic answer_valid,
@@ -40,6 +43,7 @@ module rmc_wcb
   output logic [ADDR_W-1:0] bubble_drain_addr,
   output logic [LINE_W-1:0] drain_data,
   output logic drain_pending,
+  output logic drain_more,
 
   // forwards in row 0 of the return pipeline
   input logic forward_valid,
@@ -125,6 +129,7 @@ module rmc_wcb
   logic [ENTRIES-1:0] updating_q;
   logic [ENTRIES-1:0] queued_q;
   logic [ENTRIES-1:0][POINTER_W-1:0] pointer_q;
+  logic [ENTRIES-1:0] same_table_q;
 
   // entry terms of the row 0 decision
   logic [ENTRIES-1:0] pinned;
@@ -137,7 +142,7 @@ module rmc_wcb
     for (int e = 0; e < ENTRIES; e++) begin
       pinned[e] = pin_q[e] != '0;
       slice_done[e] = ~lookup_q[e] & ~update_q[e];
-      combinable[e] = (state_q[e] == HELD) & ~pinned[e];
+      combinable[e] = (state_q[e] == HELD) & ~pinned[e] & same_table_q[e];
       holding[e] = (state_q[e] == HELD) | (state_q[e] == READY);
       waiting[e] = state_q[e] != DONE;
     end
@@ -167,7 +172,23 @@ module rmc_wcb
 
   assign free_onehot = lowest(~valid_q);
   assign free_entry = index_of(free_onehot);
-  assign free_available = ~&valid_q;
+
+  // The port opens for a beat only while three entries are free: one each for the beat
+  // in row 0, the beat taken at this edge and the beat that the open port may take next.
+  logic [$clog2(ENTRIES + 1)-1:0] free_count;
+
+  rmc_popcount #(
+    .WIDTH(ENTRIES)
+  ) free_counter (
+    .bits(~valid_q),
+    .count(free_count)
+  );
+
+  assign free_room = free_count >= 3;
+
+  // the port keeps an entry free for every write that reaches row 0
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && write_new && !hold && valid_q == '1));
+
   assign read_forward = read_valid & (|read_hit);
   assign read_entry = index_of(read_hit);
   assign match_exists = write_valid & (|write_hit);
@@ -332,6 +353,7 @@ module rmc_wcb
   assign queue_push_entry = index_of(release_onehot);
   assign queue_head_entry = queue_q[queue_head_q];
   assign drain_pending = queue_count_q != '0;
+  assign drain_more = queue_count_q > (ENTRY_W + 1)'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -402,13 +424,19 @@ module rmc_wcb
   end
 
   // entries
+  // A lookup that finds the page not remapped frees its entry in the cycle of its result.
   logic [ENTRIES-1:0] pin_up;
   logic [ENTRIES-1:0] pin_down;
+  logic [ENTRIES-1:0] lookup_clean;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       pin_up[e] = take & read_valid & read_hit[e];
       pin_down[e] = forward_valid & (forward_entry == ENTRY_W'(e));
+      lookup_clean[e] = 1'b0;
+      for (int r = 0; r < 2; r++) begin
+        lookup_clean[e] = lookup_clean[e] | (deferred_result_valid[r] & ~deferred_result_remapped[r] & (deferred_result_entry[r] == ENTRY_W'(e)));
+      end
     end
   end
 
@@ -427,13 +455,14 @@ module rmc_wcb
         logic allocate;
         logic free;
         allocate = take & write_new & free_onehot[e];
-        free = valid_q[e] & (state_q[e] == DONE) & ~pinned[e] & slice_done[e] & ~(take & read_valid & read_hit[e]);
+        free = valid_q[e] & (state_q[e] == DONE) & ~pinned[e] & ~update_q[e] & (~lookup_q[e] | lookup_clean[e]) & ~(take & read_valid & read_hit[e]);
 
         if (allocate) begin
           valid_q[e] <= 1'b1;
           newest_q[e] <= 1'b1;
           state_q[e] <= new_held ? HELD : OWN;
           count_wait_q[e] <= reads_block;
+          same_table_q[e] <= 1'b1;
           count_q[e] <= '0;
           older_q[e] <= match_entry;
           wait_drain_q[e] <= match_waits;
@@ -449,6 +478,13 @@ module rmc_wcb
             valid_q[e] <= 1'b0;
             newest_q[e] <= 1'b0;
           end
+
+          // a write taken after a table change never combines into an older entry, whose
+          // lookup saw the old table
+          if (config_done) begin
+            same_table_q[e] <= 1'b0;
+          end
+
           if (take && write_new && write_hit[e]) begin
             newest_q[e] <= 1'b0;
           end
