@@ -1,6 +1,7 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-WCB_ENTRIES ?= 32
+# the buffer size defaults to the RTL parameter
+WCB_ENTRIES ?= $(shell sed -n "s/.*parameter int WCB_ENTRIES = \([0-9]*\).*/\1/p" rtl/rmc.sv)
 SYNTH_VT ?= R L
 SYNTH_GATE_BITS ?= 32
 SYNTH_DIR ?= $(BUILD)/synth
