@@ -6,8 +6,8 @@ SIGNOFF_CONFIG = signoff/rmc.toml
 all: gds
 
 include tools/tools.mk
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include model/model.mk
 
 # continuous integration
 test ci:
