@@ -383,9 +383,9 @@ A spare read's return fills its line and is not answered west.
 The cache macro makes one access a cycle. A remapped return takes one, a slice update
 two (a read and a write, since the macro has no write mask), and a fill or a
 write-back two. Returns come first. A slice update that has waited 16 cycles for the
-port takes it, and the return port pauses for those two cycles. With a warm cache,
-remapped reads and writes can each be up to a third of the traffic before the return
-rate falls.
+port takes it, and the return port pauses for up to three cycles. Slice updates start
+at most one every four cycles. With a warm cache, remapped reads can be up to a third
+of the traffic and remapped writes up to a quarter before the rates fall.
 
 Remap lookups of writes
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 module rmc
   import rmc_pkg::*;
 #(
-  parameter int WCB_ENTRIES = 16
+  parameter int WCB_ENTRIES = 24
 ) (
   input logic clk,
   input logic rst_n,

@@ -173,7 +173,7 @@ module rmc_wcb
   assign free_onehot = lowest(~valid_q);
   assign free_entry = index_of(free_onehot);
 
-  // The port opens for a beat only while three entries are free: one each for the beat
+  // The port opens for a beat only while three entries are free, one each for the beat
   // in row 0, the beat taken at this edge and the beat that the open port may take next.
   logic [$clog2(ENTRIES + 1)-1:0] free_count;
 
