@@ -43,8 +43,10 @@ set_output_delay {*}$outside -max 376 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset
-# rst_n is asynchronous at the pin and reaches only the clears of the reset
-# synchronizer, which releases in step with clk, so its path is bounded to one period
+# rst_n is asynchronous at the pin and reaches only the first stage of the reset
+# synchronizer. The input delay gives that stage a clocked check, and the maximum
+# delay below replaces its requirement with one period.
+set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 941
-# no removal check on rst_n, because the synchronizer takes its release at any time
+# no hold check on rst_n, because the synchronizer takes either edge at any time
 set_false_path -hold -from [get_ports rst_n]
