@@ -240,6 +240,7 @@ package rmc_ref_pkg;
     bit combined;
     int blockers[$];
     longint left_edge;
+    int packets_before;
   endclass
 
   class return_record;
@@ -279,9 +280,11 @@ package rmc_ref_pkg;
     slice_history spare[longint unsigned];
     bit spare_legal[logic [31:0]];
 
-    // a line's last slice, and the version of its page's entries when it was written
+    // a line's last slice, the version of its page's entries when it was written, and whether
+    // its page was remapped then
     slice_t last_slice[logic [31:0]];
     int last_slice_version[logic [31:0]];
+    bit last_slice_remapped[logic [31:0]];
     int page_version[logic [25:0]];
 
     function new();
@@ -407,9 +410,10 @@ package rmc_ref_pkg;
     endfunction
 
     // The slice is read from the spare line that the entry names now. When the page's entries
-    // changed after the line's last write, that write's own slice is also accepted.
+    // changed after the line's last write, a forward can still give that write's own slice. A
+    // line last written while its page was not remapped has no defined slice.
     function lookup_t read(logic [31:0] addr, output codeword_t data, output logic [1:0] status,
-                           output bit ambiguous, output slice_t alternative);
+                           output bit ambiguous, output slice_t alternative, output bit undefined);
       lookup_t result;
       slice_history entry;
       result = lookup(addr);
@@ -417,12 +421,14 @@ package rmc_ref_pkg;
       data[639:0] = home_line(addr);
       ambiguous = 0;
       alternative = '0;
+      undefined = 0;
       if (result.remapped) begin
         entry = history(result.spare, result.slice);
         data[703:640] = entry.values[entry.values.size() - 1];
         if (last_slice.exists(addr) && last_slice_version[addr] != version_of(addr)) begin
           ambiguous = 1;
           alternative = last_slice[addr];
+          undefined = !last_slice_remapped[addr];
         end
       end
       status = {result.uncorrectable, result.remapped};
@@ -436,6 +442,7 @@ package rmc_ref_pkg;
       home[addr] = data[639:0];
       last_slice[addr] = data[703:640];
       last_slice_version[addr] = version_of(addr);
+      last_slice_remapped[addr] = result.remapped;
       if (result.remapped) begin
         entry = history(result.spare, result.slice);
         entry.values.push_back(data[703:640]);
@@ -450,6 +457,7 @@ package rmc_ref_pkg;
       spare_legal.delete();
       last_slice.delete();
       last_slice_version.delete();
+      last_slice_remapped.delete();
       page_version.delete();
       snapshot = dram.lines;
       clear_table();

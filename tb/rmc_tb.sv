@@ -170,6 +170,7 @@ module rmc_tb;
   bit tag_forward[128];
   bit tag_ambiguous[128];
   slice_t tag_alternative[128];
+  bit tag_undefined[128];
   int next_read_id = 1;
   int live_reads = 0;
   bit read_answered[int];
@@ -229,6 +230,8 @@ module rmc_tb;
   bit cache_line_known[32];
   logic [31:0] spare_write_log[$];
   longint spare_write_edges[$];
+  logic [31:0] spare_read_log[$];
+  longint spare_read_edges[$];
   longint last_spare_edge = 0;
 
   // reset, counted from the first edge at which rst_n is sampled low (edge 1)
@@ -278,6 +281,7 @@ module rmc_tb;
   int count_reads = 0;
   int count_writes = 0;
   int count_configs = 0;
+  int count_table_packets = 0;
   int count_responses = 0;
   int count_home_reads = 0;
   int count_home_writes = 0;
@@ -293,6 +297,7 @@ module rmc_tb;
   int count_uncorrectable_responses = 0;
   int count_held_writes = 0;
   int count_ambiguous_slices = 0;
+  int count_undefined_slices = 0;
   int count_request_stalls = 0;
   int count_return_stalls = 0;
   int longest_request_stall = 0;
@@ -420,8 +425,14 @@ module rmc_tb;
         shown_return = pending_returns[pick];
     end
     east_ret_valid = shown_return != null;
-    east_ret_tag = shown_return != null ? shown_return.tag : 9'(random32());
-    east_ret_data = shown_return != null ? shown_return.data : {10{mix64(~e)}};
+    if (shown_return != null) begin
+      east_ret_tag = shown_return.tag;
+      east_ret_data = shown_return.data;
+    end
+    else begin
+      east_ret_tag = 9'(random32());
+      east_ret_data = {10{mix64(~e)}};
+    end
     east_idle = pending_returns.size() == 0 && e >= idle_low_until;
   endfunction
 
@@ -554,6 +565,8 @@ module rmc_tb;
           model.write_entry(beat.packet);
         else if (beat.packet[93:90] == 4'd1)
           model.write_base(beat.packet);
+        if (beat.packet[93:91] == 3'd0)
+          count_table_packets++;
       end
       return;
     end
@@ -566,7 +579,7 @@ module rmc_tb;
       read_command_t command;
       tag = shown_tag;
       id = next_read_id++;
-      void'(model.read(beat.rd_addr, data, status, tag_ambiguous[tag], tag_alternative[tag]));
+      void'(model.read(beat.rd_addr, data, status, tag_ambiguous[tag], tag_alternative[tag], tag_undefined[tag]));
       tag_live[tag] = 1;
       live_reads++;
       tag_read_id[tag] = id;
@@ -578,6 +591,7 @@ module rmc_tb;
       tag_returns[tag] = 0;
       tag_replays[tag] = 0;
       tag_forward[tag] = may_forward(beat.rd_addr, status[0], e);
+      tag_ambiguous[tag] &= tag_forward[tag];
       read_id_of_label[beat.label] = id;
       label_tag[beat.label] = tag;
       command.tag = tag;
@@ -599,6 +613,7 @@ module rmc_tb;
       entry.exempt = 0;
       entry.combined = 0;
       entry.left_edge = -1;
+      entry.packets_before = count_table_packets;
       for (int tag = 0; tag < 128; tag++) begin
         if (tag_live[tag] && tag_addr[tag] == beat.wr_addr) begin
           entry.exempt = 1;
@@ -694,6 +709,9 @@ module rmc_tb;
           break;
         end
         if (older.addr == addr) begin
+          if (older.packets_before != entry.packets_before)
+            fail($sformatf("write to %h taken at %0d was combined into an entry taken at %0d, before a configuration packet",
+                           addr, entry.taken_at, older.taken_at));
           older.combined = 1;
           older.left_edge = e;
           count_combined++;
@@ -788,6 +806,8 @@ module rmc_tb;
         if (!model.spare_legal.exists(addr))
           fail($sformatf("spare read of %h, which no table entry points to", addr));
         fill_busy[tag[4:0]] = 1;
+        spare_read_log.push_back(addr);
+        spare_read_edges.push_back(e);
         last_spare_edge = e;
         cache_line_spare[tag[4:0]] = addr;
         cache_line_known[tag[4:0]] = 1;
@@ -878,8 +898,10 @@ module rmc_tb;
     if (west_rsp_data[639:0] !== tag_data[tag][639:0])
       fail($sformatf("response of tag %0d (read of %h) has the wrong line: %h..., expected %h...",
                      tag, tag_addr[tag], west_rsp_data[63:0], tag_data[tag][63:0]), "line");
-    if (west_rsp_data[703:640] !== tag_data[tag][703:640] && tag_ambiguous[tag] &&
-        west_rsp_data[703:640] === tag_alternative[tag])
+    if (west_rsp_data[703:640] !== tag_data[tag][703:640] && tag_undefined[tag] && tag_status[tag][0])
+      count_undefined_slices++;
+    else if (west_rsp_data[703:640] !== tag_data[tag][703:640] && tag_ambiguous[tag] &&
+             west_rsp_data[703:640] === tag_alternative[tag])
       count_ambiguous_slices++;
     else if (west_rsp_data[703:640] !== tag_data[tag][703:640]) begin
       fail($sformatf("response of tag %0d (read of %h) has slice %h, expected %h",
@@ -1168,6 +1190,8 @@ module rmc_tb;
     if (count_ambiguous_slices > 0)
       note($sformatf("%0d responses carried the slice of the line's last write, taken before its page's entry changed",
                      count_ambiguous_slices));
+    if (count_undefined_slices > 0)
+      note($sformatf("%0d responses read a line last written while its page was not remapped", count_undefined_slices));
     note($sformatf("latency: request %0d..%0d, return %0d..%0d; request stalls %0d (longest %0d), return stalls %0d",
                    request_min, request_max, return_min, return_max, count_request_stalls, longest_request_stall,
                    count_return_stalls));
@@ -1209,6 +1233,26 @@ module rmc_tb;
   function automatic void empty_beats(int count);
     for (int i = 0; i < count; i++)
       void'(send(0, '0, 0, '0));
+  endfunction
+
+  // Filler slots read one page and write another that no directed access touches, so that
+  // every write slot is busy and released writes must wait for a bubble.
+  logic [17:0] filler_tag = '0;
+  logic [7:0] filler_set = '0;
+  int filler_line = 0;
+
+  function automatic int busy_beat(bit rd, logic [31:0] rd_addr, bit wr, logic [31:0] wr_addr);
+    filler_line++;
+    if (!rd)
+      rd_addr = line_of(filler_tag, filler_set, filler_line % 64);
+    if (!wr)
+      wr_addr = line_of(filler_tag ^ 18'h10, filler_set, filler_line % 64);
+    return send(1, rd_addr, 1, wr_addr);
+  endfunction
+
+  function automatic void busy_beats(int count);
+    for (int i = 0; i < count; i++)
+      void'(busy_beat(0, '0, 0, '0));
   endfunction
 
   function automatic longint edge_of(int label);
@@ -1335,6 +1379,7 @@ module rmc_tb;
     int hot_line[4];
     int normal_count;
     int stalls_before;
+    int remapped_before;
     logic [31:0] addrs[$];
     forward_window = 128;
     read_delay_min = 16;
@@ -1360,6 +1405,21 @@ module rmc_tb;
     wait_sent();
     wait_quiet();
     check_stream("full table", 0);
+
+    // every entry hit by reads in two adjacent beats, all entries pointing to the same eight spare lines
+    remapped_before = count_remapped_responses;
+    for (int set = 0; set < 256; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        logic [31:0] addr;
+        addr = line_of(tag_with_hash(32768 + 4 * set + way, way_hash[set][way]), set[7:0], 8 * ((set + way) % 8) + way);
+        void'(send_read(addr));
+        void'(send_read(addr + 1));
+      end
+    end
+    wait_quiet();
+    require(count_remapped_responses - remapped_before == 2048,
+            $sformatf("%0d of 2048 reads, two for each entry, found their page remapped",
+                      count_remapped_responses - remapped_before));
 
     // one remapped page in every set, all in way 0
     pulse_reset(4);
@@ -1676,6 +1736,98 @@ module rmc_tb;
       seq_read_then_write($sformatf("plain page, read then write after %s", trial % 2 == 0 ? "a packet" : "a miss"),
                           line_of(plain_tag, plain_set, 2 + trial), 1 + trial / 2);
     end
+    wait_quiet();
+
+    filler_tag = tag_with_hash(6300, 2'd0);
+    filler_set = 8'd43;
+    seq_released_then_younger(line_of(plain_tag, plain_set, 0));
+    seq_displaced_then_younger(line_of(plain_tag, plain_set, 0), line_of(plain_tag ^ 18'h20, plain_set, 0));
+    for (int gap = 0; gap < 8; gap++)
+      seq_release_against_read("plain page", line_of(plain_tag ^ 18'h40, plain_set, gap), gap);
+    for (int gap = 0; gap < 24; gap++)
+      seq_release_against_read("remapped page", line_of(warm_tag, warm_set, 8 * (gap % 8) + 6 + gap / 16), gap);
+  endtask
+
+  // A write released while every write slot is busy must get a bubble, and it holds younger
+  // writes of its line until it has left.
+  task automatic seq_released_then_younger(logic [31:0] base_addr);
+    int reached;
+    int combined;
+    reached = 0;
+    combined = 0;
+    for (int delay = 1; delay < 28; delay++) begin
+      logic [31:0] addr;
+      int first_write;
+      int second_write;
+      int last_beat;
+      addr = base_addr + 32'(delay);
+      slow_read_delay[addr] = delay;
+      busy_beats(4);
+      first_write = busy_beat(1, addr, 1, addr);
+      busy_beats(14);
+      second_write = busy_beat(0, '0, 1, addr);
+      busy_beats(40);
+      last_beat = busy_beat(0, '0, 0, '0);
+      wait_quiet();
+      require(left_of(second_write) < edge_of(last_beat),
+              $sformatf("write to %h, released by a read answered at %0d, left only at %0d, after 41 busy beats",
+                        addr, answer_of(first_write), left_of(second_write)));
+      if (combined_of(first_write)) begin
+        combined++;
+        continue;
+      end
+      if (edge_of(second_write) < left_of(first_write))
+        reached++;
+      require(left_of(second_write) > left_of(first_write),
+              $sformatf("released write to %h left at %0d, a younger write of its line at %0d", addr,
+                        left_of(first_write), left_of(second_write)));
+    end
+    note($sformatf("held writes: %0d younger writes of their line combined, %0d taken after the release and before the drain",
+                   combined, reached));
+    require(reached > 0, "no younger write arrived while a released write waited for a slot");
+  endtask
+
+  // a drain displaced by a forward holds younger writes of its line
+  task automatic seq_displaced_then_younger(logic [31:0] forward_base, logic [31:0] base_addr);
+    int displaced;
+    displaced = 0;
+    for (int delay = 1; delay < 20; delay++) begin
+      logic [31:0] forward_addr;
+      logic [31:0] addr;
+      int first_write;
+      int second_write;
+      forward_addr = forward_base + 32'(32 + delay % 32);
+      addr = base_addr + 32'(delay);
+      slow_read_delay[forward_addr] = delay;
+      busy_beats(4);
+      void'(busy_beat(0, '0, 1, forward_addr));
+      void'(busy_beat(1, forward_addr, 0, '0));
+      busy_beats(3);
+      first_write = busy_beat(0, '0, 1, addr);
+      second_write = busy_beat(0, '0, 1, addr);
+      busy_beats(8);
+      wait_quiet();
+      if (left_of(first_write) > edge_of(first_write) + REQUEST_LATENCY)
+        displaced++;
+      require(left_of(second_write) > left_of(first_write),
+              $sformatf("write to %h left at %0d, the younger write of its line at %0d", addr, left_of(first_write),
+                        left_of(second_write)));
+    end
+    note($sformatf("forwards: %0d drains displaced", displaced));
+    require(displaced > 0, "no forward displaced a drain");
+  endtask
+
+  // a read that meets its write's entry in the cycle of its release still forwards from it
+  task automatic seq_release_against_read(string name, logic [31:0] addr, int gap);
+    int write_label;
+    int read_label;
+    write_label = busy_beat(0, '0, 1, addr);
+    busy_beats(gap);
+    read_label = busy_beat(1, addr, 0, '0);
+    busy_beats(6);
+    wait_quiet();
+    require(answer_of(read_label) > 0 && left_of(write_label) > 0,
+            $sformatf("%s: write then read %0d beats later did not complete", name, gap + 1));
   endtask
 
   // configuration packets in mid-traffic
@@ -1780,6 +1932,72 @@ module rmc_tb;
       for (int line = 1; line < 40; line += 8)
         addrs.push_back(line_of(tag, set, line));
       readback(addrs);
+    end
+
+    // protocol model, counterexample 4: a held write and a younger write of its line with a packet between
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [17:0] tag;
+      logic [7:0] set;
+      logic [31:0] addr;
+      int first_write;
+      int second_write;
+      int earlier;
+      tag = tag_with_hash(7600 + trial, 2'(trial));
+      set = 8'(220 + trial);
+      addr = line_of(tag, set, 8 * trial + 3);
+      if (trial % 2 == 1)
+        void'(send_packet(entry_packet(set, 2'd1, tag_with_hash(7700 + trial, 2'(trial)), 10'h3ff, 1)));
+      wait_quiet();
+      earlier = home_writes_to(addr);
+      slow_read_delay[addr] = 60;
+      first_write = send(1, addr, 1, addr);
+      empty_beats(trial / 4);
+      if (trial % 4 < 2)
+        void'(send_packet(entry_packet(set, 2'd2, tag, {2'd0, 8'(100 + trial)}, 1)));
+      else if (trial % 4 == 2)
+        void'(send_packet(base_packet(2'd0, SPARE_BASE)));
+      else
+        void'(send_packet(entry_packet(8'(set + 8), 2'd0, tag_with_hash(7800 + trial, 2'(trial)), 10'h3ff, 1)));
+      empty_beats(trial / 4);
+      second_write = send_write(addr);
+      wait_settled();
+      require(!combined_of(first_write) && home_writes_to(addr) == earlier + 2,
+              $sformatf("trial %0d: a write behind a packet was combined into a held write taken before it (%0d home writes)",
+                        trial, home_writes_to(addr) - earlier));
+      require(left_of(second_write) > left_of(first_write),
+              $sformatf("trial %0d: the younger write left at %0d, before the held write at %0d", trial,
+                        left_of(second_write), left_of(first_write)));
+      void'(send_read(addr));
+      wait_quiet();
+    end
+
+    // Deferred lookups of writes run before the table write of a packet that follows them. The
+    // page moves to a second pointer and back, and the slice written in between must be found
+    // under the first one.
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [17:0] tag;
+      logic [17:0] other;
+      logic [7:0] set;
+      logic [9:0] first_pointer;
+      logic [9:0] second_pointer;
+      logic [31:0] addr;
+      tag = tag_with_hash(7900 + trial, 2'(trial));
+      other = tag_with_hash(7950 + trial, 2'(trial));
+      set = 8'(230 + trial);
+      first_pointer = {2'd0, 8'(140 + trial)};
+      second_pointer = {2'd1, 8'(150 + trial)};
+      addr = line_of(tag, set, 8 * trial + 5);
+      void'(send_packet(entry_packet(set, 2'(trial % 4), tag, first_pointer, 1)));
+      wait_quiet();
+      void'(send(1, line_of(other, set, 2), 1, addr));
+      for (int k = 0; k < trial % 3; k++)
+        void'(send_read(line_of(other, set, 3 + k)));
+      void'(send_packet(entry_packet(set, 2'(trial % 4), tag, second_pointer, 1)));
+      void'(send_read(line_of(other, set, 10)));
+      wait_settled();
+      void'(send_packet(entry_packet(set, 2'(trial % 4), tag, first_pointer, 1)));
+      void'(send_read(addr));
+      wait_settled();
     end
 
     written_lines(addrs);
@@ -1906,6 +2124,31 @@ module rmc_tb;
     note($sformatf("%0d remapped and %0d uncorrectable responses", count_remapped_responses, count_uncorrectable_responses));
     require(count_uncorrectable_responses >= 20, "too few reads met an uncorrectable entry");
     require(count_remapped_responses > remapped_before, "no read back found a remapped page");
+
+    // a one-bit error in every used data bit of every way, met by a write's lookup or a read's
+    pulse_reset(4);
+    wait_ready();
+    load_bases();
+    addrs.delete();
+    for (int way = 0; way < 4; way++) begin
+      for (int bit_index = 0; bit_index < 29; bit_index++) begin
+        logic [31:0] addr;
+        set = 8'(64 * way + bit_index);
+        tag = tag_with_hash(8600 + 32 * way + bit_index, 2'(bit_index));
+        addr = line_of(tag, set, 8 * (bit_index % 8) + way);
+        void'(send_packet(entry_packet(set, 2'(way), tag, {2'(way), 8'(32 * way + bit_index)}, 1, 1,
+                                       data_position(bit_index))));
+        if (bit_index % 2 == 0)
+          void'(send_write(addr));
+        void'(send_read(addr));
+        addrs.push_back(addr);
+      end
+    end
+    wait_settled();
+    remapped_before = count_remapped_responses;
+    readback(addrs);
+    require(count_remapped_responses == remapped_before + 116,
+            $sformatf("%0d of 116 pages with a corrected entry read back remapped", count_remapped_responses - remapped_before));
   endtask
 
   // random backpressure on every output and gaps on every input
@@ -2268,6 +2511,159 @@ module rmc_tb;
 
     written_lines(addrs);
     readback(addrs);
+
+    // forty clean spare lines through the cache
+    pulse_reset(4);
+    wait_ready();
+    load_bases();
+    for (int i = 0; i < 6; i++)
+      void'(send_packet(entry_packet(page_set[i], 2'(i % 4), page_tag[i], {2'd0, 8'(40 + i)}, 1)));
+    for (int group = 0; group < 40; group++)
+      void'(send_read(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 5)));
+    wait_quiet();
+    victims_under_returns(page_tag, page_set);
+    victims_one_unpinned();
+  endtask
+
+  // The last free line, and then every line in turn as the only one without pins, dirty in the
+  // first pass and clean in the second. A miss must take it at once, and a second miss in the
+  // next beat must find another line or wait. In the third pass a hit pins the dirty line just
+  // before the miss, which must then wait.
+  task automatic victims_one_unpinned();
+    logic [17:0] page_tag[25];
+    logic [7:0] page_set[25];
+    int next_group;
+    pulse_reset(4);
+    wait_ready();
+    load_bases();
+    for (int i = 0; i < 25; i++) begin
+      page_set[i] = 8'(5 + 41 * i);
+      page_tag[i] = tag_with_hash(12100 + i, 2'(i));
+      void'(send_packet(entry_packet(page_set[i], 2'(i % 4), page_tag[i], {2'd0, 8'(40 + i)}, 1)));
+    end
+    for (int group = 0; group < 31; group++)
+      void'(send_read(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8)));
+    wait_quiet();
+    for (int group = 31; group < 33; group++)
+      void'(send_read(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8)));
+    wait_quiet();
+    for (int line = 0; line < 32; line++) begin
+      int group;
+      group = race_group(cache_line_spare[line]);
+      void'(send_write(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 1)));
+    end
+    wait_settled();
+    wait_cycles(200);
+
+    next_group = 33;
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int target = 0; target < 32; target++) begin
+        int pin_labels[$];
+        logic [31:0] miss_spare;
+        longint released;
+        bit filled;
+        if (pass == 2) begin
+          int group;
+          group = race_group(cache_line_spare[target]);
+          void'(send_write(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 4)));
+          wait_settled();
+          wait_cycles(100);
+        end
+        spare_read_log.delete();
+        spare_read_edges.delete();
+        for (int index = 0; index < 32; index++) begin
+          int line;
+          line = (target + 1 + index) % 32;
+          if (line != target || pass == 2) begin
+            int group;
+            logic [31:0] addr;
+            group = race_group(cache_line_spare[line]);
+            addr = line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 2);
+            slow_read_delay[addr] = 170;
+            pin_labels.push_back(send_read(addr));
+          end
+        end
+        miss_spare = SPARE_BASE + 320 + next_group;
+        for (int k = 0; k < (pass == 2 ? 1 : 2); k++) begin
+          void'(send_read(line_of(page_tag[next_group / 8], page_set[next_group / 8], (next_group % 8) * 8 + 3)));
+          next_group++;
+        end
+        wait_quiet();
+        slow_read_delay.delete();
+        released = -1;
+        foreach (pin_labels[i])
+          if (released < 0 || answer_of(pin_labels[i]) < released)
+            released = answer_of(pin_labels[i]);
+        filled = 0;
+        foreach (spare_read_log[i])
+          if (spare_read_log[i] == miss_spare && spare_read_edges[i] < released)
+            filled = 1;
+        if (pass < 2)
+          require(filled, $sformatf("pass %0d: with only line %0d unpinned, the miss of %h sent no spare read before a pin ended at %0d",
+                                    pass, target, miss_spare, released));
+        else
+          require(spare_read_log.size() > 0 && !filled,
+                  $sformatf("with line %0d just pinned by a hit and every other line pinned, the miss of %h was filled before a pin ended at %0d",
+                            target, miss_spare, released));
+        wait_settled();
+      end
+    end
+  endtask
+
+  // Every cycle brings a remapped return, so the return port must pause for the victim reads
+  // of a miss. Twelve hot lines are read in turn and stay pinned, the other twenty are dirty.
+  // The first miss has its own return held back, so that its replays leave no free cycle on
+  // the cache port.
+  task automatic victims_under_returns(logic [17:0] page_tag[6], logic [7:0] page_set[6]);
+    int hot_groups[$];
+    int cold_labels[$];
+    logic [31:0] cold_spares[$];
+    int last_label;
+    for (int line = 0; line < 32; line++) begin
+      int group;
+      require(cache_line_known[line], $sformatf("cache line %0d was never filled", line));
+      group = race_group(cache_line_spare[line]);
+      void'(send_write(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 6)));
+      if (hot_groups.size() < 12)
+        hot_groups.push_back(group);
+    end
+    wait_settled();
+    wait_cycles(200);
+    spare_read_log.delete();
+    spare_read_edges.delete();
+    for (int n = 0; n < 300; n++) begin
+      int group;
+      if (n == 40 || n == 150) begin
+        logic [31:0] addr;
+        group = 40 + n / 70;
+        addr = line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + 1);
+        if (n == 40)
+          slow_read_delay[addr] = 400;
+        cold_labels.push_back(send_read(addr));
+        cold_spares.push_back(SPARE_BASE + 320 + group);
+      end
+      else begin
+        group = hot_groups[n % 12];
+        last_label = send_read(line_of(page_tag[group / 8], page_set[group / 8], (group % 8) * 8 + n % 5));
+      end
+    end
+    wait_quiet();
+    slow_read_delay.delete();
+    foreach (cold_labels[i]) begin
+      bit filled;
+      filled = 0;
+      foreach (spare_read_log[k])
+        if (spare_read_log[k] == cold_spares[i] && spare_read_edges[k] < edge_of(last_label))
+          filled = 1;
+      require(filled, $sformatf("miss %0d, taken at %0d, had no spare read before the stream of remapped returns ended at %0d",
+                                i, edge_of(cold_labels[i]), edge_of(last_label)));
+      if (i == 1)
+        require(answer_of(cold_labels[i]) > 0 && answer_of(cold_labels[i]) < edge_of(last_label),
+                $sformatf("miss %0d, taken at %0d, was answered at %0d, after the stream of remapped returns ended at %0d",
+                          i, edge_of(cold_labels[i]), answer_of(cold_labels[i]), edge_of(last_label)));
+    end
+    require(count_spare_writes > 0, "no dirty victim was written back");
+    wait_settled();
   endtask
 
   // protocol model, counterexample 1: a read forwards only from the youngest write of its line
@@ -2392,6 +2788,41 @@ module rmc_tb;
       if (group % 4 == 1)
         void'(send_read(addr));
       wait_settled();
+      void'(send_read(addr));
+      wait_quiet();
+    end
+
+    // protocol model, counterexample 5: a read that misses, a write of its line, and a read that forwards
+    for (int trial = 0; trial < 16; trial++) begin
+      logic [17:0] tag;
+      logic [7:0] set;
+      logic [31:0] addr;
+      int first_read;
+      int write_label;
+      tag = tag_with_hash(15100 + trial / 8, 2'(trial));
+      set = 8'(210 + 9 * (trial / 8));
+      if (trial % 8 == 0)
+        void'(send_packet(entry_packet(set, 2'(trial / 8), tag, {2'd2, 8'(130 + trial / 8)}, 1)));
+      addr = line_of(tag, set, 8 * (trial % 8) + trial % 3);
+      slow_read_delay[addr] = trial % 4 == 3 ? 12 : 40 + 10 * (trial % 4);
+      if (trial % 3 == 1) begin
+        first_read = send(1, addr, 1, addr);
+        write_label = first_read;
+        void'(send_read(addr));
+      end
+      else if (trial % 3 == 2) begin
+        first_read = send_read(addr);
+        write_label = send(1, addr, 1, addr);
+      end
+      else begin
+        first_read = send_read(addr);
+        write_label = send_write(addr);
+        void'(send_read(addr));
+      end
+      wait_settled();
+      require(left_of(write_label) > answer_of(first_read) - RETURN_LATENCY,
+              $sformatf("trial %0d: the write left at %0d, before the read taken ahead of it had its return", trial,
+                        left_of(write_label)));
       void'(send_read(addr));
       wait_quiet();
     end
