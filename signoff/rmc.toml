@@ -2,10 +2,13 @@ include = "signoff/rmc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rmc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "$build/synth/rmc.v"
+def = "$build/pnr/6_final.def"
+gds = "$build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,174 @@
+BUILD ?= build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/rmc.v
+PNR_SDC ?= $(SYNTH_DIR)/rmc.sdc
+
+# The stages are plain OpenROAD scripts. tools/tools.mk names the program
+# that runs them.
+PNR_RUN ?= openroad -exit -no_init -threads $(NUM_CORES)
+IMAGE_RUN ?= openroad -exit -no_init
+
+# steps that only the layout tool knows stand in its own files, as hooks
+PNR_HOOK_DIR ?= tools
+
+PNR_DIR = $(BUILD)/pnr
+PNR_REPORTS = $(PNR_DIR)/reports
+PNR_LOGS = $(PNR_DIR)/logs
+export PLATFORM_DIR NUM_CORES SYNTH_NETLIST PNR_SDC PNR_REPORTS PNR_HOOK_DIR
+
+.PHONY: floorplan place cts global-route route final gds views images bus-plan congestion layout-image check-floorplan pin-order FORCE
+FORCE:
+
+# A stage reruns when the hash of its inputs and command changes, never on a
+# new date alone.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+PNR_COMMON = flow/settings/common.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(PNR_SDC)
+
+# the warnings of read_sdc for a name that matches nothing
+UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\] .*(not found|does nothing|no valid objects)
+
+# stage name, script, database read, other inputs
+define pnr_stage
+$(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).odb) flow/$(2).tcl $(PNR_COMMON) $(4) FORCE
+	$$(call pnr_stamp,$(if $(3),$(PNR_DIR)/$(3).odb) flow/$(2).tcl $(PNR_COMMON) $(4),$$(PNR_RUN))
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@rm -f $$@ $(PNR_DIR)/$(1).def
+	@echo "pnr: $(1)"
+	@start=$$$$(date +%s); \
+	PNR_IN=$(PNR_DIR)/$(3) PNR_OUT=$(PNR_DIR)/$(1) $$(PNR_RUN) flow/$(2).tcl > $(PNR_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_LOGS)/$(1).time
+	@test -f $$@ || { echo "pnr: $(1) wrote no database"; exit 1; }
+	@! grep -E "$$(UNMATCHED_CONSTRAINT)" $(PNR_LOGS)/$(1).log \
+	  || { echo "pnr: $(1): a constraint names an object that the design lacks"; rm -f $$@; exit 1; }
+
+$(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb ;
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan,,$(SYNTH_NETLIST) flow/settings/floorplan.tcl \
+  flow/power_grid.tcl flow/settings/power_grid.tcl $(wildcard flow/pins/*.txt)))
+$(eval $(call pnr_stage,2_scan_swap,scan_swap,1_floorplan,flow/settings/scan.tcl))
+$(eval $(call pnr_stage,3_scan_stitch,scan_stitch,2_scan_swap,flow/settings/scan.tcl))
+$(eval $(call pnr_stage,4_place,place,3_scan_stitch,flow/settings/place.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,5_cts,cts,4_place,flow/settings/cts.tcl flow/clock_arrival.tcl flow/report_timing.tcl \
+  flow/report_clock.tcl $(wildcard $(PNR_HOOK_DIR)/pnr_cts.tcl)))
+$(eval $(call pnr_stage,6_1_groute,global_route,5_cts,flow/settings/route.tcl flow/report_timing.tcl \
+  flow/clock_arrival.tcl flow/report_clock.tcl flow/report_congestion.tcl))
+$(eval $(call pnr_stage,6_2_route,detail_route,6_1_groute,flow/settings/route.tcl flow/report_timing.tcl \
+  flow/clock_arrival.tcl flow/report_clock.tcl $(wildcard $(PNR_HOOK_DIR)/pnr_route.tcl)))
+$(eval $(call pnr_stage,6_final,finish,6_2_route,flow/settings/finish.tcl flow/report_timing.tcl \
+  flow/clock_arrival.tcl flow/report_clock.tcl))
+
+# global route of the placement, to judge congestion and wire delay
+$(PNR_DIR)/congestion.sha256: $(PNR_DIR)/4_place.odb flow/congestion.tcl flow/settings/route.tcl \
+    flow/report_timing.tcl $(PNR_COMMON) FORCE
+	$(call pnr_stamp,$(filter-out FORCE,$^),$(PNR_RUN))
+
+$(PNR_REPORTS)/congestion.rpt: $(PNR_DIR)/congestion.sha256
+	@mkdir -p $(PNR_REPORTS) $(PNR_LOGS)
+	@echo "pnr: global route of the placement"
+	@start=$$(date +%s); \
+	PNR_IN=$(PNR_DIR)/4_place PNR_OUT=$(PNR_DIR)/4_place_groute $(PNR_RUN) flow/congestion.tcl \
+	  > $(PNR_LOGS)/4_place_groute.log 2>&1 || { tail -20 $(PNR_LOGS)/4_place_groute.log; exit 1; }; \
+	echo "4_place_groute $$(( $$(date +%s) - start )) s" > $(PNR_LOGS)/4_place_groute.time
+
+$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts merged in
+PNR_VT = R L SL
+PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeram_256x64.lef fakeram7_64x256.lef)
+PNR_CELL_GDS = $(foreach vt,$(PNR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the memories and register files have no layout in the kit
+GDS_ALLOW_EMPTY = ^fake
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/merge_gds.py
+	@echo "pnr: GDS"
+	@rm -f $@
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(PNR_LEFS)" \
+	  -rd gds_files="$(PNR_CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(PNR_LOGS)/6_final_gds.log 2>&1 || { tail -20 $(PNR_LOGS)/6_final_gds.log; exit 1; }
+
+gds: $(PNR_DIR)/6_final.gds
+
+# pictures: the final layout, and the congestion of the global route
+$(PNR_DIR)/layout.png: $(PNR_DIR)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_PIXELS=600 $(IMAGE_RUN) flow/image.tcl \
+	  > $(PNR_LOGS)/layout_image.log 2>&1 || { tail -20 $(PNR_LOGS)/layout_image.log; exit 1; }
+
+$(PNR_DIR)/congestion.png: $(PNR_DIR)/6_1_groute.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_PIXELS=600 \
+	  IMAGE_GCELLS=$(PNR_REPORTS)/6_1_groute_gcells.tsv.gz $(IMAGE_RUN) flow/image.tcl \
+	  > $(PNR_LOGS)/congestion_image.log 2>&1 || { tail -20 $(PNR_LOGS)/congestion_image.log; exit 1; }
+
+images: $(PNR_DIR)/layout.png $(PNR_DIR)/congestion.png
+
+# stations, layers and stage slack of the wide buses, from the routed layout
+$(PNR_REPORTS)/bus_plan.rst: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef $(PNR_SDC) scripts/bus_plan.tcl
+	@echo "pnr: bus plan"
+	@BUS_DEF=$(PNR_DIR)/6_final.def BUS_SPEF=$(PNR_DIR)/6_final.spef BUS_SDC=$(PNR_SDC) BUS_REPORT=$@ \
+	  $(PNR_RUN) scripts/bus_plan.tcl > $(PNR_LOGS)/bus_plan.log 2>&1 || { tail -20 $(PNR_LOGS)/bus_plan.log; exit 1; }
+
+bus-plan: $(PNR_REPORTS)/bus_plan.rst
+
+# hand-off views, each corner's timing in a session of its own
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+VIEW_SDC = $(VIEWS_DIR)/rmc_views.sdc
+
+# The views' timing leaves the input drivers to the design that takes the
+# block, so their constraints drop set_driving_cell.
+$(VIEW_SDC): $(PNR_SDC)
+	@mkdir -p $(@D)
+	{ echo "# generated by flow/flow.mk from $(PNR_SDC), without set_driving_cell"; \
+	  sed -e '/^# generated by/d' -e '/set_driving_cell/d' $<; } > $@
+
+$(VIEWS_DIR)/rmc_%.lib $(VIEWS_DIR)/rmc_%.spef &: $(PNR_DIR)/6_final.odb $(VIEW_SDC) flow/views.tcl
+	@echo "pnr: views of corner $*"
+	@VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) VIEW_OUT=$(VIEWS_DIR)/rmc_$* PNR_IN=$(PNR_DIR)/6_final \
+	  $(PNR_RUN) flow/views.tcl > $(PNR_LOGS)/views_$*.log 2>&1 || { tail -20 $(PNR_LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/rmc.lef $(VIEWS_DIR)/rmc.v $(VIEWS_DIR)/rmc.sdc &: $(PNR_DIR)/6_final.odb $(VIEW_SDC) \
+    flow/abstract.tcl flow/settings/finish.tcl
+	@echo "pnr: abstract, netlist and constraints"
+	@VIEW_SDC=$(VIEW_SDC) VIEW_OUT=$(VIEWS_DIR)/rmc PNR_IN=$(PNR_DIR)/6_final \
+	  $(PNR_RUN) flow/abstract.tcl > $(PNR_LOGS)/views_abstract.log 2>&1 \
+	  || { tail -20 $(PNR_LOGS)/views_abstract.log; exit 1; }
+
+views: $(VIEWS_DIR)/rmc.lef $(VIEWS_DIR)/rmc.v $(VIEWS_DIR)/rmc.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rmc_$(corner).lib $(VIEWS_DIR)/rmc_$(corner).spef) \
+  $(PNR_DIR)/6_final.gds
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+global-route: $(PNR_DIR)/6_1_groute.odb
+route: $(PNR_DIR)/6_2_route.odb
+final: $(PNR_DIR)/6_final.odb
+congestion: $(PNR_REPORTS)/congestion.rpt
+layout-image: $(PNR_DIR)/layout.png
+
+check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/4_place.def
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/4_place.def --chains $(PNR_REPORTS)/scan_chains.rpt
+
+pin-order:
+	tclsh flow/pin_order.tcl
+
+# share of SLVT cells in the final netlist
+VT_NETLIST ?= $(PNR_DIR)/6_final.v
+.PHONY: vt-share
+vt-share: $(VT_NETLIST)
+	python3 scripts/check_vt_share.py $(VT_NETLIST)

@@ -1,0 +1,2 @@
+set place_density 0.5
+set setup_margin 0
