@@ -78,6 +78,7 @@ $(EQ_REFERENCE_DIR)/rmc.v: $(EQ_REFERENCE_DIR)/inputs.sha256
 # taken off both designs, and eqcheck refuses paths through links and inputs in
 # its working folder, so it runs in the real folder with its inputs in in/
 EQ_NETLIST_synth = $(SYNTH_DIR)/rmc.v
+EQ_NETLIST_place = $(BUILD)/pnr/4_place.v
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_INPUTS = $(EQ_REFERENCE_DIR)/inputs.sha256 $(SYNTH_DIR)/inputs.sha256 tools/eqcheck/rmc.yaml tools/eqcheck/drop_ports.tcl
 
