@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-Omphacite-RMC is delivered as one hard block, ``rmc``, of about 160 by 239 um (an estimate until
-RTL freeze). It sits between the front end and correction engine of one DDR5 channel on its west
+Omphacite-RMC is delivered as one hard block, ``rmc``, 176.040 um wide and 264.060 um tall
+(46,485 um², fixed at RTL freeze). It sits between the front end and correction engine of one DDR5 channel on its west
 edge and the channel's scheduler and PHY data path on its east edge, and the processor has one
 instance on each of its twelve channels. The ports, fields, ordering and reset behaviour are
 specified in Interface and behaviour, which is normative. These notes give what the block needs
@@ -16,11 +16,11 @@ scan shift, and enters on the north edge. The block's port budgets count from th
 of ``clk`` at its own port registers, so the top must balance the block's clock insertion, which
 its Liberty view gives, against the flops of the neighbours.
 
-``rst_n`` is active low and asynchronous at the pin. It may fall at any time and is released
-through a three-flop synchronizer inside the block. The logic is in reset from the edge after
-``rst_n`` falls until three edges after it rises. ``clk`` must run while ``rst_n`` is low, and
-``rst_n`` must stay low for at least one clock period, because every reset after the synchronizer
-is synchronous.
+``rst_n`` is active low and asynchronous at the pin. It may fall at any time and passes a
+synchronizer of three flops inside the block, whose output resets the port ready flops and,
+through a fourth flop, the logic behind them. Every reset behind it is synchronous. ``clk`` must
+run while ``rst_n`` is low, and ``rst_n`` must stay low for at least four cycles. The edges at
+which the readies and valids fall and rise are given in Interface and behaviour, section Reset.
 
 A reset of the block alone has these effects:
 
@@ -28,7 +28,6 @@ A reset of the block alone has these effects:
   and every dirty slice not yet written back, is lost.
 - The remap table is cleared, which takes 256 cycles, and the region bases return to zero. The
   configuration must be loaded again.
-- The epoch bit in the command tags inverts.
 - No port takes a transfer while the logic behind it is in reset.
 
 After the release the block comes up in this order:
@@ -75,9 +74,9 @@ Every output has a two-entry output register. While any of them is full the bloc
 request and no return. A neighbour must therefore never make the ready of a block output wait for
 the block to take a request or a return, or the two can wait on each other forever.
 
-``east_ret_ready`` also falls for one or two cycles in normal traffic, while the cache macro reads out
-a dirty victim, writes the second word of a fill or serves a slice update that has waited
-16 cycles.
+``east_ret_ready`` also falls for up to three cycles in normal traffic, while the cache macro
+reads out a dirty victim, writes the second word of a fill or serves a slice update that has
+waited 16 cycles.
 
 Obligations of the scheduler
 ----------------------------
@@ -87,7 +86,8 @@ Obligations of the scheduler
 - Commands to one line address must be performed in the order in which they leave the block, and
   within one beat the read slot comes first.
 - Every read and every spare read must be returned exactly once, with its 9-bit tag unchanged.
-  Writes and spare writes have no return. Returns may come in any order.
+  Bit 8 of every tag that the block sends is zero, and a return with bit 8 set is taken and
+  dropped. Writes and spare writes have no return. Returns may come in any order.
 - A replay names a 7-bit read tag. The scheduler must send that read again with the same line
   address and tag. It must therefore keep the line address of the latest read of each tag.
 - ``east_idle`` must be high only while the scheduler holds no command of this block that it has
@@ -186,7 +186,7 @@ Port                Dir   Width  Use
 The flops are stitched into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, of about
 1,100 flops each (an estimate until the chains are stitched). Shift runs at 100 MHz, so one load takes
 about 11 us. ``scan_en`` also opens every clock gate, so that all flops shift. ``rst_n`` must stay
-high during shift, because it clears the synchronizer asynchronously. Capture runs in functional
+high during shift. Capture runs in functional
 mode with ``scan_en`` low. The SRAM macros have no test access, and a pattern generator must treat
 their outputs as unknown. The flow reports the flops of each chain in order with the layout.
 

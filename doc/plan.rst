@@ -56,7 +56,7 @@ Units
      - flops
    * - return pipeline
      - ``rmc_ret_pipe``
-     - epoch and drain check, replay and west response
+     - drop check (drain and tag bit 8), replay and west response
      - flops
    * - configuration
      - ``rmc_cfg``
@@ -119,9 +119,9 @@ so the return-to-response latency is four cycles.
    * - Row
      - Return path
    * - 0
-     - The epoch bit and the drain are checked, the read's context is read by tag, and the cache
-       and forward read addresses are formed. The 640-bit line moves to the station beside the
-       buffer columns.
+     - A return is dropped while the drain lasts or when its tag bit 8 is set. The read's
+       context is read by tag, and the cache and forward read addresses are formed. The 640-bit
+       line moves to the station beside the buffer columns.
    * - 1
      - The cache word and the buffer forward are read, and the slice and the merge source are
        selected.
@@ -306,27 +306,28 @@ that feed them. Clock gates are ICG cells behind ``rmc_clock_gate``, with their 
 ``scan_en``. They gate the skid registers, the wide stations, the output registers, the buffer
 and cache entries, the read contexts and the write-back register.
 
-``rst_n`` is asserted asynchronously and passes a three-flop synchronizer. Every reset after
-the synchronizer is synchronous, because no ASAP7 scan flop has an asynchronous reset. The logic
-takes its reset from the third stage, and the port handshake flops take theirs from the second.
-The handshake flops are thus released one edge ahead of the logic, and a port can take a transfer
-at the first edge after the logic leaves reset.
+``rst_n`` may change at any time and passes a three-flop synchronizer. Every reset after the
+synchronizer is synchronous, because no ASAP7 scan flop has an asynchronous reset. The port
+handshake flops take their reset from the third stage, and the logic from one more flop behind
+it. Every ready is thus low before the logic behind its port enters reset, and the handshake
+flops are released one edge ahead of the logic.
 
 After reset the block writes every remap entry invalid, with all four macros written at once for
 256 cycles, and clears the valid and hash flops and the region bases. ``east_ret_ready`` rises in
 the first cycle after reset, and every return is dropped until the drain ends. The drain ends at
 the first cycle after the clear in which the registered ``east_idle`` is high, and
-``west_req_ready`` rises then. The epoch bit in every command tag has no reset and inverts at each
-reset. The drain alone keeps old returns out after any number of resets, and the epoch bit
-remains as a second check.
+``west_req_ready`` rises in the next cycle. The scheduler holds ``east_idle`` high only while it
+has no command of the block left to perform or return, so the drain alone keeps old returns out
+after any number of resets. Bit 8 of every east command tag is reserved and zero, and a return
+with bit 8 set is taken and dropped.
 
 Scan
 ----
 
 Every flop is swapped for its scan twin after the floorplan, and sixteen chains of equal length
 are stitched by location after a first global placement, from ``scan_in[i]`` to ``scan_out[i]``.
-With about 17,500 flops (see Floorplan) a chain holds about 1,100 flops, and one load at 100 MHz
-takes about 11 us. Lockup latches are inserted where a chain changes clock edge, no chain ends on
+The synthesized netlist has 23,603 flops (see Floorplan), so a chain holds 1,475 or 1,476 flops,
+and one load at 100 MHz takes about 15 us. Lockup latches are inserted where a chain changes clock edge, no chain ends on
 a synchronizer stage, and ``scan_en`` gets its own buffer tree. The RTL declares the scan ports
 and ties ``scan_out`` low until the chains are stitched.
 
@@ -356,7 +357,10 @@ entries. The estimate leaves out the hold buffers in front of the macro inputs, 
 growth of 8 to 24% from synthesis to routing. Without them it comes to about 65,000 cells,
 above the planned 50,000, and ``WCB_ENTRIES`` at 16 saves only about 2,500 cells.
 
-The cell and flop counts of the first synthesis will be entered in this table.
+Synthesis at 24 entries gave 94,325 cells, 23,603 of them flops, and 13,735 um² of standard
+cells, 1.9 times the cell estimate and 1.35 times the flop estimate. Synthesis keeps every
+register, so that the netlist can be proved against the RTL, and the estimate above has no
+buffers for the high-fanout nets of the 704-bit paths. The choice of 24 entries is explained in the run records (synthesis and buffer size).
 
 Outline
 ~~~~~~~
@@ -367,7 +371,11 @@ is (10,610 + 6,940) / 0.46 = 38,150 um². A rectangle 1.5 times as tall as it is
 about 160 um wide and 239 um tall. The outline is computed from the synthesized area in the same
 way and frozen at RTL freeze.
 
-The frozen outline will be entered here at RTL freeze.
+With the synthesized cells after scan replacement (13,884 um²) and the macros, 46% gives a core
+of 45,351 um², 173.880 um wide and 260.820 um tall after rounding to whole sites and rows. The
+die adds 1.08 um at each side and 1.62 um at the top and bottom, so that it keeps the aspect
+ratio too. The outline frozen at RTL freeze is 176.040 um wide and 264.060 um tall, a die area of
+46,485 um².
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -376,8 +384,11 @@ The four wide buses run west to east, and their pins spread along the two tall e
 order on each edge puts bit i of every line bus at the height of the buffer macro that holds
 bit i, so the line datapath is bit-sliced and straight.
 
-- The ten line macros stand in two columns of five, 140 um tall, about a third of the width from
-  the west edge, with a channel of about 20 um between the columns. Macro k holds line bits
+- The ten line macros stand in two columns of five, about a third of the width from the west
+  edge, with a channel of about 20 um between the columns. The five macros of a column are spread
+  in bands 38.88 um apart, so that horizontal routes and the logic of each bit slice pass
+  between them. A stacked column, 140 um tall, overflowed at global route and missed placed
+  timing by 60 ps (run records, floorplan bands). Macro k holds line bits
   64k + 63 to 64k. Macros 0 to 4 form the west column and 5 to 9 the east column, each counted
   from the south, so that macros k and k + 5 share a height band. Every line macro faces west
   (R0).

@@ -39,10 +39,18 @@ waiting requests              reads and slice updates that found no line, in age
 scheduler                     a queue of commands per line address, performed in order within
                               one address and in any order across addresses, and a pool of
                               returns taken in any order
-reset                         any time, once per run: block state cleared, epoch inverted, and
-                              returns dropped until the scheduler holds no command of the old
-                              epoch (``east_idle``)
+reset                         any time, once per run: block state cleared, and returns dropped
+                              until the scheduler holds no command from before the reset
+                              (``east_idle``)
 ============================  ==================================================================
+
+The model has a variable ``epoch`` that the design does not have. It names the generation of a
+command, before or after the reset, so that a late return of an old command can be recognized as
+an error. Each command records the epoch in which it was sent, a reset inverts it, and the
+scheduler keeps returns by epoch so that an old and a new return of one tag can both be pending.
+The block's rules never read it. They drop every return taken during the drain, and only the
+assertions compare the epoch of a return taken after it. The design's east tags carry no epoch,
+and their bit 8 is reserved.
 
 A read's home command is sent when it is taken, and a write's home write when it is taken unless
 it is held. A read whose return finds its slice missing is issued again by the scheduler at once,
@@ -90,7 +98,8 @@ writes to one line in order         assertion when a home write is sent: every o
 write never overtakes an older      assertion when a home write is sent and when a slice is
 non-forwarded read                  written, and the data check at a replayed read
 unexpected message                  assertion on a return or fill that no context expects, and on
-                                    a return of the old epoch after the drain
+                                    a return or fill of a command from before the reset that is
+                                    taken after the drain
 pin counts                          invariant: every count equals the number of its holders
 deadlock                            Rumur's deadlock check (no rule leads to a new state)
 every request completes             liveness: from every state the block can reach a state with
@@ -108,8 +117,8 @@ the scheduler must eventually allow, and the line then goes to the oldest waitin
 is answered at its first return after the fill.
 
 Liveness is checked on the states from which no reset is left. Each state from which a reset is
-still possible has the same block state as one reached after the drain, where the epoch is
-renamed to 0 once no command of the old epoch remains.
+still possible has the same block state as one reached after the drain, where the model's epoch
+is renamed to 0 once no command from before the reset remains.
 
 The cover properties must each be reached, and are: a dirty victim, a read and a slice
 update waiting for a line, a line handed to a waiting request, a read forwarded from a held write,
@@ -186,7 +195,7 @@ D9
   A replayed read keeps its cache line pinned until it is answered.
 
 D10
-  Returns taken during the drain are dropped whatever their epoch.
+  Every return taken during the drain is dropped, whatever its tag.
 
 D11
   After a reset, the line of a write that had left east and the slice in the spare region can come
@@ -376,10 +385,10 @@ of its line without pins               line                             to a rea
                                                                         forward is done, W3 combines
                                                                         into W1, and a read forwards
                                                                         W2's older value.
-epoch bit without the drain, two       unexpected read return           A read's return from before
-resets                                                                  two resets carries the
-                                                                        current epoch again and is
-                                                                        taken.
+a one-bit generation in the tag in     unexpected read return           A read's return from before
+place of the drain, two resets                                          two resets carries the
+                                                                        current value of the bit
+                                                                        again and is taken.
 a write is not held behind an older    home writes of one line out of   W1 of A is held behind R,
 write of its line that waits for a     order                            released when R is answered
 free slot (pipeline model)                                              and waits for a free slot.
@@ -508,8 +517,8 @@ this size has neither.
 Not modelled
 ~~~~~~~~~~~~
 
-The skid and output registers (a fixed offset of the latency), reset and the epoch bit (covered
-by the message model), SEC-DED correction and scrub writes, the victim's two reads (taken as done
+The skid and output registers (a fixed offset of the latency), reset and the drain (covered by
+the message model), SEC-DED correction and scrub writes, the victim's two reads (taken as done
 when the victim is chosen, since no one reads or writes the line until its fill), fills as two
 words, combining of slice updates to one word, and the age limit of 16 cycles (one cycle here).
 A cycle takes either a beat or a return, never both. The replay is issued by the scheduler in the

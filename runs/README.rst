@@ -1,0 +1,104 @@
+Run records
+===========
+
+Each record in this folder explains a decision taken from a run of synthesis, simulation or
+layout. The table lists every run with its commit and the figures of the last stage that it
+reached. Timing is the layout tool's own report in mode func at the slow corner, not sign-off,
+and TNS is 0 where WNS is positive. Overflow is that of global route, and the DRC count is the
+detailed router's until the sign-off checks run. Area is that of the standard cells and macros.
+Synthesis and simulation runs have no layout figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 14 9 6 8 9 8 14 15
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Global-route overflow
+     - DRC
+     - Area
+     - Record
+   * - s1
+     - b5a4738
+     - synthesis, 32 entries
+     -
+     -
+     -
+     -
+     -
+     - not recorded (94,134 cells)
+     - synth-entries
+   * - s2
+     - b5a4738
+     - synthesis, 16 entries
+     -
+     -
+     -
+     -
+     -
+     - not recorded (82,450 cells)
+     - synth-entries
+   * - s3
+     - 7962d5f
+     - synthesis, 16, 32 and 64 entries
+     -
+     -
+     -
+     -
+     -
+     - not recorded
+     - synth-entries
+   * - s4
+     - 9549648
+     - synthesis, 24 entries
+     -
+     -
+     -
+     -
+     -
+     - 20,675 um² (94,325 cells)
+     - synth-entries
+   * - b1
+     - before 7962d5f
+     - testbench, twelve runs on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-latency
+   * - r1
+     - 32-entry netlist
+     - final
+     - +25.2 ps
+     - 0
+     - +5.7 ps
+     - not recorded
+     - not recorded
+     - not recorded
+     - floorplan-bands
+   * - r2
+     - ec8fb9e
+     - final
+     - +18.3 ps
+     - 0
+     - +11.5 ps
+     - 31 tracks
+     - 0
+     - 20,823 um² (45.92%)
+     - r2
+   * - r3
+     - ec8fb9e with pin strips
+     - global route, later stages not known yet
+     - +10.8 ps
+     - 0
+     - +10.0 ps
+     - 4 tracks
+     - not known yet
+     - 20,823 um² (45.92%)
+     - r3
