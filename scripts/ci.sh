@@ -4,44 +4,79 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=${BUILD:-build}/ci
+build=${BUILD:-build}
+out=$build/ci
+pnr=$build/pnr
 mkdir -p "$out"
 passed=0
 failed=0
 failed_steps=""
+declare -A started pids
+
+count() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "-- $name passed ($((SECONDS - started[$name])) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    tail -30 "$out/$name.log"
+    echo "-- $name FAILED ($((SECONDS - started[$name])) s), log in $out/$name.log"
+  fi
+}
 
 step() {
   local name=$1
   shift
   echo "== $name: $*"
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "-- $name passed ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failed_steps="$failed_steps $name"
-    tail -30 "$out/$name.log"
-    echo "-- $name FAILED ($((SECONDS - start)) s), log in $out/$name.log"
-  fi
+  started[$name]=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  count "$name" $?
 }
 
-# function: lock, sources, testbench, mutants
-step function signoff run signoff/rmc.toml --only lock,design,bench,mutants --out "$out/signoff-function"
+# a long step runs beside the others, and is counted when it is collected
+background() {
+  local name=$1
+  shift
+  echo "== $name (in the background): $*"
+  started[$name]=$SECONDS
+  "$@" > "$out/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+collect() {
+  local name=$1
+  wait "${pids[$name]}"
+  count "$name" $?
+}
+
+# function: lock, sources, testbench, coverage, mutants
+background function signoff run signoff/rmc.toml -j 6 --only lock,design,bench,coverage,mutants \
+  --out "$out/signoff-function"
 
 # layout flow through placement, with its own checks on constraints, macros and supplies
-step place make place
-step place-logs python3 tools/check_stage_logs.py "${BUILD:-build}/pnr/logs"
-step place-logs-bad-input bash -c '! python3 tools/check_stage_logs.py tests/cases/bad_stage_logs'
+step place make place NUM_CORES=8
+step place-logs python3 tools/check_stage_logs.py "$pnr/logs"
+step place-logs-bad-input bash -c 'python3 tools/check_stage_logs.py tests/cases/bad_stage_logs; test $? -eq 1'
 
 # the placed netlist against the RTL
-step equivalence make eq-place
+background equivalence make eq-place
 
 # constraints and taps of the placed design at every corner
-step early signoff run signoff/rmc.toml --early "${BUILD:-build}/pnr/4_place.def" --out "$out/signoff-early"
+step early signoff run signoff/rmc.toml -j 4 --early "$pnr/4_place.def" --out "$out/signoff-early"
 
-# floorplan and scan targets
+# floorplan and scan targets, and the same check on a placement with a turned macro and a pin off its layers
 step floorplan make check-floorplan
+step floorplan-bad-input bash -c "sed -f tests/cases/bad_floorplan/placed.sed $pnr/4_place.def > $out/bad_place.def && \
+  { python3 scripts/check_floorplan.py --floorplan $pnr/1_floorplan.def --placed $out/bad_place.def \
+  --chains $pnr/reports/scan_chains.rpt > $out/bad_place.txt; test \$? -eq 1; } && \
+  grep 'MISS  macro orientation: remap.way\[1\]' $out/bad_place.txt && grep 'MISS  pin layers: west' $out/bad_place.txt"
+step vt-share-bad-input bash -c "{ python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $out/vt_share_over.txt; \
+  test \$? -eq 1; } && grep 'SLVT share 66.67% is above 35.0%' $out/vt_share_over.txt"
+
+collect equivalence
+collect function
 
 echo "ci:$failed_steps"
 echo "$passed passed, $failed failed"
