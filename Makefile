@@ -1,7 +1,7 @@
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/rmc.toml
 
-.PHONY: all test ci lint bench model signoff views clean-signoff
+.PHONY: all test ci model signoff
 
 all: gds
 
@@ -13,6 +13,18 @@ include model/model.mk
 test ci:
 	bash scripts/ci.sh
 
-# full sign-off from a clean checkout
+# full sign-off: the layout to GDS, the project's own checks, then every check
+# of the sign-off command. Each own check runs even when another fails.
+OWN_CHECKS = scan-sim xcheck vt-share check-floorplan bus-plan
+
+.PHONY: own-checks
+own-checks: gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/rmc || status=1; \
+	exit $$status
