@@ -72,3 +72,12 @@ reason = "the scan chains are stitched by the layout flow after the first global
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "rst_n is asynchronous at the pin and passes a three-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["west_req_data[73]", "west_req_data[74]", "west_req_data[75]", "west_req_data[76]",
+  "west_req_data[77]", "west_req_data[78]", "west_req_data[79]", "west_req_data[80]",
+  "west_req_data[81]", "west_req_data[82]", "west_req_data[83]", "west_req_data[84]",
+  "west_req_data[85]", "west_req_data[86]", "west_req_data[87]", "west_req_data[88]",
+  "west_req_data[89]"]
+reason = "bits 89:73 of a request beat are zero in a traffic beat and unused by every configuration operation"
