@@ -185,6 +185,7 @@ module rmc_tb;
     logic [31:0] addr;
     longint taken_at;
     int read_id;
+    int label;
   } read_command_t;
 
   read_command_t expected_reads[$];
@@ -215,6 +216,7 @@ module rmc_tb;
   int replay_delay_min = 6;
   int replay_delay_max = 6;
   int slow_read_delay[logic [31:0]];
+  int beat_read_delay[int];
   int read_age_limit = 5000;
   int command_ready_percent = 100;
   int response_ready_percent = 100;
@@ -590,6 +592,9 @@ module rmc_tb;
       tag_return_edge[tag] = -1;
       tag_returns[tag] = 0;
       tag_replays[tag] = 0;
+      // The tag is live already, so its flag from the last read with this tag is cleared before
+      // may_forward looks at every live read of the line.
+      tag_forward[tag] = 0;
       tag_forward[tag] = may_forward(beat.rd_addr, status[0], e);
       tag_ambiguous[tag] &= tag_forward[tag];
       read_id_of_label[beat.label] = id;
@@ -598,6 +603,7 @@ module rmc_tb;
       command.addr = beat.rd_addr;
       command.taken_at = e;
       command.read_id = id;
+      command.label = beat.label;
       expected_reads.push_back(command);
       count_reads++;
     end
@@ -788,8 +794,12 @@ module rmc_tb;
           scheduled_addr[tag[6:0]] = addr;
           scheduled_tag[tag[6:0]] = tag;
           scheduled_read_id[tag[6:0]] = expected.read_id;
-          // a slow delay holds the next read command of its address only
-          if (slow_read_delay.exists(addr)) begin
+          // a beat's own delay holds its read, a slow delay the next read command of its address
+          if (beat_read_delay.exists(expected.label)) begin
+            schedule_return(tag, addr, expected.read_id, beat_read_delay[expected.label], e);
+            beat_read_delay.delete(expected.label);
+          end
+          else if (slow_read_delay.exists(addr)) begin
             schedule_return(tag, addr, expected.read_id, slow_read_delay[addr], e);
             slow_read_delay.delete(addr);
           end
@@ -862,10 +872,12 @@ module rmc_tb;
 
   function automatic void explain_slice(slice_t value);
     foreach (model.spare[key]) begin
-      foreach (model.spare[key].values[i])
-        if (model.spare[key].values[i] == value)
-          note($sformatf("that slice is value %0d of %0d for spare line %h slice %0d", i,
-                         model.spare[key].values.size(), key[34:3], key[2:0]));
+      slice_history history;
+      history = model.spare[key];
+      foreach (history.values[i])
+        if (history.values[i] == value)
+          note($sformatf("that slice is value %0d of %0d for spare line %h slice %0d", i, history.values.size(),
+                         key[34:3], key[2:0]));
     end
   endfunction
 
@@ -1111,6 +1123,13 @@ module rmc_tb;
     wait_quiet(limit);
     wait_deadline = cycle + limit;
     while (cycle - last_spare_edge < 60 || !quiet())
+      @(posedge clk);
+    wait_deadline = -1;
+  endtask
+
+  task automatic wait_answer(int label, int limit = 2000);
+    wait_deadline = cycle + limit;
+    while (answer_of(label) < 0)
       @(posedge clk);
     wait_deadline = -1;
   endtask
@@ -1702,6 +1721,9 @@ module rmc_tb;
       void'(send_read(line_of(warm_tag, warm_set, group * 8)));
     wait_quiet();
 
+    // run first, so that the release of every entry's first pin is checked
+    seq_entry_pins(6440, 8'd60);
+
     for (int variant = 0; variant < 3; variant++) begin
       logic [17:0] tag;
       logic [7:0] set;
@@ -1746,6 +1768,126 @@ module rmc_tb;
       seq_release_against_read("plain page", line_of(plain_tag ^ 18'h40, plain_set, gap), gap);
     for (int gap = 0; gap < 24; gap++)
       seq_release_against_read("remapped page", line_of(warm_tag, warm_set, 8 * (gap % 8) + 6 + gap / 16), gap);
+
+    read_delay_min = 300;
+    read_delay_max = 300;
+    seq_entry_sweep(6400, 8'd60);
+    seq_entry_zero(tag_with_hash(6430, 2'd0), 8'd60);
+    read_delay_min = 12;
+    read_delay_max = 12;
+  endtask
+
+  // An entry is chosen lowest first, so with the writes ahead of it held, every buffer entry in
+  // turn takes a held write. A read forwards from it and is answered, and the next write of
+  // the line must then combine into it.
+  task automatic seq_entry_pins(int page, logic [7:0] set);
+    for (int first = 0; first < 24; first++) begin
+      logic [17:0] tag;
+      logic [31:0] line;
+      int held_write;
+      int forward_read;
+      int earlier;
+      tag = tag_with_hash(page + first, 2'd0);
+      line = line_of(tag, set, 0);
+      earlier = home_writes_to(line);
+      for (int n = 0; n < first; n++)
+        beat_read_delay[send(1, line_of(tag, set, 8 + n), 1, line_of(tag, set, 8 + n))] = 30;
+      held_write = send(1, line, 1, line);
+      beat_read_delay[held_write] = 120;
+      forward_read = send_read(line);
+      beat_read_delay[forward_read] = 12;
+      wait_answer(forward_read);
+      void'(send_write(line));
+      wait_quiet();
+      require(combined_of(held_write) && home_writes_to(line) == earlier + 1,
+              $sformatf("entry pins %0d: a write behind a held entry whose forward was answered gave %0d home writes",
+                        first, home_writes_to(line) - earlier));
+    end
+  endtask
+
+  // The same placement, with more roles after the first write: a write behind a pinned entry,
+  // and a write behind a drained one. Reads return late unless their beat asks for a quick
+  // return.
+  task automatic seq_entry_sweep(int page, logic [7:0] set);
+    for (int first = 0; first < 24; first++) begin
+      logic [17:0] tag;
+      logic [31:0] held_line;
+      logic [31:0] pinned_line;
+      logic [31:0] drained_line;
+      int held_write;
+      int forward_read;
+      int younger_write;
+      int drained_write;
+      int late_write;
+      int earlier;
+      tag = tag_with_hash(page + first, 2'd0);
+      held_line = line_of(tag, set, 0);
+      pinned_line = line_of(tag, set, 1);
+      drained_line = line_of(tag, set, 2);
+      earlier = home_writes_to(held_line);
+
+      // Seventy reads hold the first write, then the entries below it are filled. Those entries
+      // are released well ahead of the seventy, since with the last entry taken the port stays
+      // closed until one of them leaves.
+      void'(send_read(pinned_line));
+      for (int n = 0; n < 70; n++)
+        void'(send_read(held_line));
+      for (int n = 0; n < first; n++)
+        beat_read_delay[send(1, line_of(tag, set, 8 + n), 1, line_of(tag, set, 8 + n))] = 60;
+
+      held_write = send(1, held_line, 1, held_line);
+      forward_read = send(1, held_line, 1, pinned_line);
+      beat_read_delay[forward_read] = 12;
+      younger_write = send(1, pinned_line, 1, pinned_line);
+      drained_write = send_write(drained_line);
+      void'(send_read(drained_line));
+      empty_beats(3);
+      late_write = send_write(drained_line);
+
+      // the forward is answered while the first write is still held, so the next write combines
+      wait_answer(forward_read);
+      void'(send_write(held_line));
+      wait_quiet();
+
+      require(combined_of(held_write) && home_writes_to(held_line) == earlier + 1,
+              $sformatf("entry sweep %0d: a write behind a held entry whose forward was answered gave %0d home writes",
+                        first, home_writes_to(held_line) - earlier));
+      require(left_of(younger_write) > left_of(forward_read) && left_of(younger_write) <= left_of(forward_read) + 8,
+              $sformatf("entry sweep %0d: the write behind a pinned entry left at %0d, the older write at %0d", first,
+                        left_of(younger_write), left_of(forward_read)));
+      require(left_of(late_write) == edge_of(late_write) + REQUEST_LATENCY ||
+              forward_near(edge_of(late_write), left_of(late_write)),
+              $sformatf("entry sweep %0d: a write behind a drained write of its line left after %0d cycles", first,
+                        left_of(late_write) - edge_of(late_write)));
+      require(left_of(drained_write) == edge_of(drained_write) + REQUEST_LATENCY,
+              $sformatf("entry sweep %0d: a write with no older access of its line left after %0d cycles", first,
+                        left_of(drained_write) - edge_of(drained_write)));
+    end
+  endtask
+
+  // Entry 0 is taken again right behind held writes, once a write that was not held has left it.
+  task automatic seq_entry_zero(logic [17:0] tag, logic [7:0] set);
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [31:0] held_line;
+      logic [31:0] other_line;
+      int older_write;
+      int forward_read;
+      int younger_write;
+      held_line = line_of(tag, set, 8 * variant);
+      other_line = line_of(tag, set, 8 * variant + 1);
+      void'(send(1, held_line, 1, line_of(tag, set, 8 * variant + 2)));
+      older_write = send(1, other_line, 1, held_line);
+      forward_read = send(1, held_line, 1, other_line);
+      beat_read_delay[forward_read] = 12;
+      for (int n = 0; n < variant; n++)
+        void'(send(1, line_of(tag, set, 8 * variant + 3 + n), 1, line_of(tag, set, 8 * variant + 3 + n)));
+      younger_write = send_write(held_line);
+      void'(send(1, line_of(tag, set, 8 * variant + 7), 1, line_of(tag, set, 8 * variant + 7)));
+      wait_quiet();
+      require(left_of(younger_write) > left_of(older_write) && left_of(younger_write) <= left_of(older_write) + 8,
+              $sformatf("entry zero %0d: the write behind a pinned entry left at %0d, the older write at %0d", variant,
+                        left_of(younger_write), left_of(older_write)));
+    end
   endtask
 
   // A write released while every write slot is busy must get a bubble, and it holds younger
@@ -2000,8 +2142,39 @@ module rmc_tb;
       wait_settled();
     end
 
+    seq_lookup_backlog();
+
     written_lines(addrs);
     readback(addrs);
+  endtask
+
+  // Reads whose four ways are all candidates keep every remap macro busy, so the lookups of the
+  // writes beside them wait. Once the reads stop, the waiting lookups run two a cycle on separate
+  // macros, and a packet behind them keeps the request port closed for at most one more cycle
+  // for each pair.
+  task automatic seq_lookup_backlog();
+    localparam int BACKLOG = 20;
+    int closed[2];
+    for (int way = 0; way < 4; way++) begin
+      void'(send_packet(entry_packet(8'd150, 2'(way), tag_with_hash(7960 + way, 2'd2), 10'h3ff, 1)));
+      void'(send_packet(entry_packet(8'(151 + way), 2'(way), tag_with_hash(7970 + way, 2'd1), 10'h3ff, 1)));
+    end
+    wait_quiet();
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      int packet;
+      for (int n = 0; n < BACKLOG; n++)
+        void'(send(1, line_of(tag_with_hash(7980 + n, 2'd2), 8'd150, n), 1,
+                   line_of(tag_with_hash(7990 + n, 2'd1), waiting == 1 ? 8'(151 + n % 4) : 8'd155, n)));
+      packet = send_packet(entry_packet(8'd156, 2'd0, tag_with_hash(7999, 2'd0), 10'h3ff, 1));
+      void'(send_read(line_of(tag_with_hash(7999, 2'd0), 8'd156, 1)));
+      wait_quiet();
+      closed[waiting] = int'(edge_of(packet + 1) - edge_of(packet));
+    end
+    note($sformatf("packet behind reads: port closed %0d cycles, %0d with %0d write lookups waiting",
+                   closed[0], closed[1], BACKLOG));
+    require(closed[1] <= closed[0] + BACKLOG / 2 + 1,
+            $sformatf("%0d write lookups waiting on separate macros kept a packet %0d cycles longer", BACKLOG,
+                      closed[1] - closed[0]));
   endtask
 
   // remap entries with planted errors
