@@ -1,5 +1,6 @@
 BUILD ?= build
-NUM_CORES ?= 8
+# runs repeat exactly only at a fixed thread count
+NUM_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_DIR ?= $(BUILD)/synth

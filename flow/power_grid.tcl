@@ -24,13 +24,14 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Macro grids keep no halo of their own: the core straps then still reach the
-# last rail beside each macro. Each stack from M5 to M8 gets few cuts, because
-# its M6 and M7 pads block the tracks of the wide buses that cross above.
+# last rail beside each macro. Each stack from M5 to M8 gets few cut rows,
+# because its M6 and M7 pads block the tracks of the wide buses that cross
+# above, so the stacks are many and thin.
 define_pdn_grid -name line_columns -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {0 0 0 0} -orient {R0 MY}
 strap line_columns M5 $macro_m5_strap
 add_pdn_connect -grid line_columns -layers {M4 M5}
-add_pdn_connect -grid line_columns -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows 1
+add_pdn_connect -grid line_columns -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $line_stack_rows
 
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
   -halo {0 0 0 0} -orient {R0 MY}
