@@ -86,6 +86,7 @@ eq-synth: $(BUILD)/eq/synth/passed
 
 eq-%: $(BUILD)/eq/%/passed ;
 
+
 .PRECIOUS: $(BUILD)/eq/%/inputs.sha256
 .SECONDEXPANSION:
 $(BUILD)/eq/%/inputs.sha256: $$(EQ_NETLIST_$$*) $(EQ_REFERENCE_DIR)/rmc.v FORCE
@@ -99,6 +100,31 @@ $(BUILD)/eq/%/passed: $(BUILD)/eq/%/inputs.sha256
 	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST_$*) $$work/in/netlist.v rmc scan_out && \
 	{ cp -rl $(EQ_HINTS) $$work/in/stages 2>/dev/null || cp -r $(EQ_HINTS) $$work/in/stages; } && \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/rmc.yaml > $$work/job.yaml && \
+	cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; grep -h "Verdict" $$work/eqcheck.out; \
+	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/eqcheck.out"; exit 1; fi
+	grep -h "Verdict" $(@D)/eqcheck.out > $@
+
+# a layout netlist against the synthesized one, register by register
+# Scan stitching gives the reset synchronizer's first stage a reader on the
+# chain, which the control rule refuses although scan_en is held at 0, so that
+# rule is off here. The synthesized netlist itself is proved against the RTL by
+# eq-synth.
+EQ_GATES_INPUTS = $(SYNTH_DIR)/inputs.sha256 tools/eqcheck/gates.yaml tools/eqcheck/drop_ports.tcl
+
+.PRECIOUS: $(BUILD)/eq/gates-%/inputs.sha256
+.PHONY: eq-gates-place
+eq-gates-place: $(BUILD)/eq/gates-place/passed
+
+$(BUILD)/eq/gates-%/inputs.sha256: $$(EQ_NETLIST_$$*) $(SYNTH_DIR)/rmc.v FORCE
+	$(call content_stamp,$(EQ_NETLIST_$*) $(SYNTH_DIR)/rmc.v $(EQ_GATES_INPUTS),$(shell eqcheck --version))
+
+$(BUILD)/eq/gates-%/passed: $(BUILD)/eq/gates-%/inputs.sha256
+	rm -f $@ $(@D)/eqcheck.out $(@D)/report.json
+	work=$$(realpath $(@D)) && rm -rf $$work/in && mkdir -p $$work/in && \
+	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_DIR)/rmc.v $$work/in/golden.v rmc scan_out && \
+	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST_$*) $$work/in/netlist.v rmc scan_out && \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/gates.yaml > $$work/job.yaml && \
 	cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/eqcheck.out"; exit 1; fi
