@@ -56,12 +56,12 @@ background function signoff run signoff/rmc.toml -j 6 --only lock,design,bench,c
   --out "$out/signoff-function"
 
 # layout flow through placement, with its own checks on constraints, macros and supplies
-step place make place NUM_CORES=8
+step place make place
 step place-logs python3 tools/check_stage_logs.py "$pnr/logs"
 step place-logs-bad-input bash -c 'python3 tools/check_stage_logs.py tests/cases/bad_stage_logs; test $? -eq 1'
 
-# the placed netlist against the RTL
-background equivalence make eq-place
+# the placed netlist against the synthesized one, register by register
+step equivalence make eq-gates-place
 
 # constraints and taps of the placed design at every corner
 step early signoff run signoff/rmc.toml -j 4 --early "$pnr/4_place.def" --out "$out/signoff-early"
@@ -75,7 +75,6 @@ step floorplan-bad-input bash -c "sed -f tests/cases/bad_floorplan/placed.sed $p
 step vt-share-bad-input bash -c "{ python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $out/vt_share_over.txt; \
   test \$? -eq 1; } && grep 'SLVT share 66.67% is above 35.0%' $out/vt_share_over.txt"
 
-collect equivalence
 collect function
 
 echo "ci:$failed_steps"
