@@ -124,7 +124,9 @@ open names what no run covers yet, and why.
        placement off the pin edge of each register file.
      - Global route of the current layout run, with its congestion report and map. Spread bands
        against stacked columns in r1, and the pin-edge overflow of r2 brought from 31 tracks to
-       4 in r3 (run records).
+       4 in r3 (run records). The denser power grid of r4 blocks more M6 tracks, and 16 gcell
+       edges exceed the adjusted capacity by one track, all with free tracks, so this row stays
+       open in the pending list.
    * - R11
      - The flops that the named structures need come to about 13,200, not 11,500.
      - minor
@@ -138,7 +140,9 @@ open names what no run covers yet, and why.
        one.
      - minor
      - The drop is judged at the slow corner, as the locked limits state.
-     - Sign-off IR check (figure in the run records).
+     - Sign-off IR check. Run r3 failed it at 8.31% (the register files' via stacks), and run r4,
+       with the denser grid of Block plan, section Power grid, reads 1.63% on VDD and 1.70% on
+       VSS.
    * - R13
      - The locked ceiling of 100,000 cells lets a synthesized netlist reach 150,000.
      - none

@@ -423,12 +423,14 @@ drain of the column's own bits                   320          320
 drain of the west column's bits                  0            320
 write data of the east column's bits             320          0
 addresses and enables of the east column (5x14)  70           0
-power via stacks (see Power grid)                about 44     about 44
-total                                            1,394        1,324
-share of 2,187 tracks                            64%          61%
+tracks under power via stacks (see Power grid)   about 110    about 110
+total                                            about 1,460  about 1,390
+share of 2,187 tracks                            67%          64%
 ===============================================  ===========  ===========
 
-No M6 power strap runs over the columns.
+No M6 power strap runs over the columns. The via stacks stand in about 43 rows over the 140 um
+of macros in a column (an M8 strap pair every 6.48 um), and each row blocks two or three M6
+tracks. The first grid had about 22 rows of one cut, which blocked about 44 tracks.
 
 Pins
 ~~~~
@@ -454,32 +456,34 @@ A band of 28 um carries 256 line pins on each tall edge, one every 0.11 um, agai
 Power grid
 ----------
 
-Rails run on M1 and M2 along the cell rows. M5 straps tap the rails, sparse over the cells and
-every 2.16 um over the macros, where they also tap the macros' M4 supply pins. A mesh on M8 and
-M9, with strap pairs every 12.96 um, is the main grid, joined to M5 by via stacks. Signals never
-use M8 or M9. Power enters from the processor's bumps, taken as one VDD and one VSS bump every
-50 um in each direction, which gives about 15 of each over the outline. Sign-off feeds the grid
-at those points.
+Rails run on M1 and M2 along the cell rows. M5 straps tap the rails, every 10.8 um over the cells
+and every 1.08 um over the macros, where they also tap the macros' M4 supply pins. A mesh on M8
+and M9 is the main grid, with M8 strap pairs every 6.48 um and M9 strap pairs every 12.96 um,
+joined to M5 by via stacks. Signals never use M8 or M9. Power enters from the processor's bumps,
+taken as one VDD and one VSS bump every 50 um in each direction, which gives about 15 of each
+over the outline. Sign-off feeds the grid at those points.
 
 The static drop must stay within 3% of the supply on each rail at the slow corner, which is
-18.9 mV at 0.63 V. The macros are counted at the powers of the specification.
+18.9 mV at 0.63 V. The macros are counted at the powers of the specification, which sign-off adds
+to the internal power that their Liberty views give for the workload.
 
-=====================  =====  =======  =======  =======
-Macro                  Count  Power    Current  Total
-=====================  =====  =======  =======  =======
-``fakeram_256x64``     4      2.5 mW   4.0 mA   15.9 mA
-``fakeram7_64x256``    1      4.0 mW   6.3 mA   6.3 mA
-``fakeregfile_64x64``  11     1.5 mW   2.4 mA   26.2 mA
-all macros             16     30.5 mW           48.4 mA
-=====================  =====  =======  =======  =======
+=====================  =====  =============  ===================
+Macro                  Count  Specification  Sign-off, run r4
+=====================  =====  =============  ===================
+``fakeram_256x64``     4      2.5 mW         5.5 mW each
+``fakeram7_64x256``    1      4.0 mW         7.3 mW
+``fakeregfile_64x64``  11     1.5 mW         7.4 mW each
+all macros             16     30.5 mW        110.5 mW
+=====================  =====  =============  ===================
 
-The densest load is a buffer column, 11.9 mA on each supply in an 8.36 um strip. Its M5 straps
-(four per supply, 0.12 um wide) are fed from the M8 straps every 12.96 um, and a segment fed at
-both ends drops I R / 8. With M5 at about 0.46 ohm per square, a segment carries 1.1 mA through
-13 ohm and drops about 1.7 mV. Each stack there has one row of cuts, because its M6 pad blocks
-one or two tracks of the buses above, about 44 in a column. The rest of the budget is left to the
-rails, the mesh and the cells, whose power comes from the workload on the final netlist and is
-judged by the sign-off IR check.
+The densest load is a register file, 11.7 mA on each supply in an 8.36 um wide macro. A stack
+from M5 to M8 with one row of cuts has about 28 ohm (V5, V6 and V7 in series), so the first grid,
+with eight such stacks a macro, dropped 42 mV in the stacks alone (run r3, 8.3%). The stacks over
+the register files now have two rows of cuts, and with M5 and M8 each at twice the first
+density each macro has about 34 stacks a supply, about 0.34 mA and 5 mV each. Each stack's M6 and
+M7 pads block two or three tracks of the buses above, so the stacks keep to two rows of cuts. The
+rest of the budget goes to the mesh and the rails. Run r4 reads 10.3 mV on VDD and 10.7 mV on VSS
+(1.63% and 1.70%).
 
 Timing budgets
 --------------

@@ -93,12 +93,22 @@ Synthesis and simulation runs have no layout figures.
      - 20,823 um² (45.92%)
      - r2
    * - r3
-     - ec8fb9e with pin strips
-     - global route, later stages not known yet
-     - +10.8 ps
+     - 43d7bdd
+     - GDS and a full sign-off run
+     - +27.1 ps
      - 0
-     - +10.0 ps
+     - +11.8 ps
      - 4 tracks
-     - not known yet
-     - 20,823 um² (45.92%)
+     - 0
+     - 25,572 um² (18,632 cells, 6,940 macros)
      - r3
+   * - r4
+     - 1a7367b
+     - GDS, sign-off power and IR, then a full sign-off run
+     - +17.9 ps
+     - 0
+     - +9.9 ps
+     - 16 tracks
+     - 0
+     - 25,371 um² (18,431 cells, 6,940 macros)
+     - r4

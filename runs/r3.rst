@@ -15,7 +15,7 @@ Stage           r2 setup   r2 hold     r3 setup   r3 hold
 placement       +40.6 ps               +43.1 ps
 clock tree      +6.5 ps    +11.5 ps    +4.1 ps    +11.7 ps
 global route    +4.4 ps    +10.0 ps    +10.8 ps   +10.0 ps
-final           +18.3 ps   +11.5 ps    not known  not known
+final           +18.3 ps   +11.5 ps    +27.1 ps   +11.8 ps
 ==============  =========  ==========  =========  ==========
 
 ==========================  =========  =========
@@ -26,6 +26,25 @@ where                       west pin   scattered
                             edge
 ==========================  =========  =========
 
-The final timing of r3 and its detailed-route count are not known yet. Setup slack after the
-clock tree fell from +6.5 ps to +4.1 ps, the smallest margin of r3 so far. The timing figures
-are the layout tool's own at the slow corner, not sign-off.
+Detailed routing left no violation and no antenna fault. The final netlist has 128,947 cells
+(fill and tap cells aside), 18,632 um² of standard cells, 7.02% of them SLVT. Setup slack after the
+clock tree fell from +6.5 ps to +4.1 ps, the smallest margin of r3. The timing figures in the
+table are the layout tool's own at the slow corner.
+
+A full sign-off run on r3 (commit 43d7bdd for the flow, 9549648 for the RTL and bench) passed
+lock, size, design, bench, placement, coverage, crossings, equiv, lvs, gatesim, grid, electrical,
+parasitics, slack, corners, rtl, macros, drc and power. Sign-off's slack at the slow corner in
+mode func was +30.1 ps for setup, and at the fast corner +10.7 ps for hold. Three checks failed:
+
+- structure: 17 request bits (89:73) are never read. They are zero in every beat format, and are
+  now listed with that reason.
+- mutants: the bench was being extended while the run read it, and one new sequence failed on the
+  RTL in that state. The finished bench passes (record r4).
+- ir: 8.31% on VDD and 5.71% on VSS against 3%, all at the register files. Record r4 gives the
+  cause and the fix.
+
+::
+
+    FAIL  ir           0 of 2 items passed, 3568 s
+            fail drop/VDD: 8.311 % (at most 3), 52.4 mV at wcb.line_macro[8].rf.macro (91.876, 158.64)
+            fail drop/VSS: 5.7052 % (at most 3), 35.9 mV at wcb.slice_macro.macro (63.364, 236.4)
