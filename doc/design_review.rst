@@ -35,8 +35,9 @@ open names what no run covers yet, and why.
        data loaded into the output register in row 3. Four flops for returns.
      - Every bench run except ``backpressure`` checks five cycles from request to command on
        every read and every uncontended write, and four from return to response. Run
-       ``workload`` reports both figures. Open on the final netlist, because the bench runs on
-       the RTL only.
+       ``workload`` reports both figures. Sign-off's gatesim check runs every bench run on the
+       synthesized and the final netlist from three random starts and from all ones, and passed
+       24 of 24 on layout run r3.
    * - R3
      - Under a stream of remapped returns the slice reads always won the cache port, so a dirty
        victim was never read out and its fill overwrote the slices without error. The victim's
