@@ -112,3 +112,40 @@ Synthesis and simulation runs have no layout figures.
      - 0
      - 25,371 um² (18,431 cells, 6,940 macros)
      - r4
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 30 36
+
+   * - Run
+     - Layout
+     - Commit
+     - Checks
+     - Result
+   * - signoff-r3
+     - r3
+     - 8056e8e
+     - all
+     - structure, mutants and ir failed; routing, clocks, sdc, constrained and exceptions had not
+       finished after more than three hours (record r3)
+   * - signoff-r4-ir
+     - r4
+     - 1a7367b
+     - power, ir
+     - both passed, drop 1.63% and 1.70%
+   * - signoff-r4
+     - r4
+     - 1002f18
+     - all but routing, clocks, sdc, constrained and exceptions, recorded
+     - 23 passed, none failed (record signoff-r4)
+   * - ci, early
+     - CI placement
+     - 1002f18
+     - placement, sdc, constrained, exceptions on the placed layout
+     - all passed
+
+``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
+signoff-r4.

@@ -1,0 +1,18 @@
+name,figure,value
+rmc,bench_cycles,7968
+rmc,bench_read_gbps,68.01
+rmc,bench_request_latency_max_cycles,5
+rmc,bench_request_latency_min_cycles,5
+rmc,bench_return_latency_max_cycles,4
+rmc,bench_return_latency_min_cycles,4
+rmc,bench_write_gbps,68.01
+rmc,cell_area_um2,18430.7
+rmc,core_area_um2,45351.4
+rmc,die_area_um2,46485.1
+rmc,hold_slack_ns,0.010827
+rmc,period_ns,0.941
+rmc,power_mw,148.551
+rmc,request_latency_spread_cycles,0
+rmc,return_latency_spread_cycles,0
+rmc,setup_slack_ns,0.024148
+rmc,synth_cells,94309
