@@ -129,8 +129,8 @@ Sign-off runs
      - r3
      - 8056e8e
      - all
-     - structure, mutants and ir failed; routing, clocks, sdc, constrained and exceptions had not
-       finished after more than three hours (record r3)
+     - structure, mutants and ir failed; clocks, sdc, constrained and exceptions ended in error
+       at the port audit's time-out of 180 minutes, with routing behind them (record r3)
    * - signoff-r4-ir
      - r4
      - 1a7367b

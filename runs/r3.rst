@@ -35,8 +35,8 @@ A full sign-off run on r3 (commit 43d7bdd for the flow, 9549648 for the RTL and 
 lock, size, design, bench, placement, coverage, crossings, equiv, lvs, gatesim, grid, electrical,
 parasitics, slack, corners, rtl, macros, drc and power. Sign-off's slack at the slow corner in
 mode func was +30.1 ps for setup, and at the fast corner +10.7 ps for hold. The port audit behind
-clocks, sdc, constrained and exceptions passed its time-out of 180 minutes in mode func (clocks
-ended in error), and routing was still waiting behind it when the run was stopped. Three checks
+clocks, sdc, constrained and exceptions passed its time-out of 180 minutes in mode func, and all
+four ended in error. The routing check started only after that. Three checks
 failed outright:
 
 - structure: 17 request bits (89:73) are never read. They are zero in every beat format, and are

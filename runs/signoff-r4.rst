@@ -3,9 +3,10 @@ Sign-off of layout run r4
 
 The sign-off command ran on layout run r4 at commit 1002f18, with every check except routing,
 clocks, sdc, constrained and exceptions, and recorded its figures in ``runs/signoff.csv``
-(written by ``signoff run ... --record``). Every check that ran passed. The five checks left out
-had run for more than three hours a mode without finishing in the full run on r3, because on the
-routed layout they trace each port on its own. The earlier full run on r3 is described in run
+(written by ``signoff run ... --record``). Every check that ran passed. In the full run on r3,
+four of the five left out ended in error at the time-out of their port audit (180 minutes in mode
+func), because on the routed layout it traces each port on its own, and routing waited behind
+them. The earlier full run on r3 is described in run
 record r3.
 
 ::
