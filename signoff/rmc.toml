@@ -1,6 +1,6 @@
 include = "signoff/rmc.limits.toml"
 design = "design.json"
-patience = 3
+patience = 8
 
 [vars]
 build = "build"
