@@ -46,5 +46,10 @@ if missing:
     print("merge_gds: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
-merged.write(out_file)
+# no dates in the library and cell headers, so that the same DEF always gives
+# the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"merge_gds: wrote {out_file}, {merged.cells()} cells")
