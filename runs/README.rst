@@ -112,6 +112,26 @@ Synthesis and simulation runs have no layout figures.
      - 0
      - 25,371 um² (18,431 cells, 6,940 macros)
      - r4
+   * - r4-rebuild
+     - a030b4b, ed082cb
+     - GDS from a clean clone, then the own checks
+     - +17.9 ps
+     - 0
+     - +9.9 ps
+     - 16 tracks
+     - 0
+     - as r4
+     - r4-rebuild
+   * - r5t
+     - 9d15a07 (branch trial/r5-stacks)
+     - GDS, trial of one cut row over the register files
+     - +37.6 ps
+     - 0
+     - +11.6 ps
+     - 9 tracks
+     - 0
+     - not recorded
+     - r5t
 
 Sign-off runs
 -------------

@@ -46,10 +46,11 @@ clock insertion, slow    330-385 ps  363-411 ps
 The IR figures are sign-off's (run signoff-r4-ir, power 148.6 mW on the workload at the slow
 corner). The other figures are the layout tool's own.
 
-The denser stacks cost M6 capacity. Overflow at global route rose from 4 to 16 gcell edges, 12 of
-them on M6, each one track over the adjusted capacity and every one with free tracks
-(GRT-9010). The detailed router left no violation. This is not the overflow-free global route
-that the flow aims at, and it stays open. Setup after the clock tree went negative by 11.4 ps
-and was recovered by repair at global route. A hundred congestion rounds in place of the default
-fifty, tried on the r3 database, left the same four edges of r3, so more rounds will not clear
-these either.
+Overflow at global route rose from 4 to 16 gcell edges, 12 of them on M6, each one track over
+the adjusted capacity and every one with free tracks (GRT-9010). The detailed router left no
+violation. This is not the overflow-free global route that the flow aims at, and it stays open.
+This record first put the rise down to the denser stacks; trial r5t showed that they take no M6
+capacity from the global router (record r5t). Setup after the clock tree went negative by
+11.4 ps and was recovered by repair at global route. A hundred congestion rounds in place of the
+default fifty, tried on the r3 database, left the same four edges of r3, so more rounds will not
+clear these either.
