@@ -2,8 +2,8 @@ r4-rebuild, the layout of record rebuilt from a clean clone
 ============================================================
 
 The repository was cloned afresh at commit a030b4b and built with ``make gds`` at the default
-six threads, from synthesis on, in 9 min 44 s. Every stage's DEF has the same SHA-256 as in r4,
-which sign-off judged:
+six threads, from synthesis on, in 9 min 44 s. Every stage's DEF has the same SHA-256 as in r4
+(the table gives its first 16 hex digits), which sign-off judged:
 
 =================  ==================  ==================
 Stage              r4                  r4-rebuild
