@@ -125,9 +125,10 @@ open names what no run covers yet, and why.
        placement off the pin edge of each register file.
      - Global route of the current layout run, with its congestion report and map. Spread bands
        against stacked columns in r1, and the pin-edge overflow of r2 brought from 31 tracks to
-       4 in r3 (run records). The denser power grid of r4 blocks more M6 tracks, and 16 gcell
-       edges exceed the adjusted capacity by one track, all with free tracks, so this row stays
-       open in the pending list.
+       4 in r3 (run records). In r4, 16 gcell edges exceed the adjusted capacity by one track,
+       all with free tracks, so this row stays open in the pending list. Trial r5t showed that
+       the power via stacks of r4 take no M6 capacity from the global router, and that placement
+       alone moves the count (9 edges there).
    * - R11
      - The flops that the named structures need come to about 13,200, not 11,500.
      - minor
