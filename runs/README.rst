@@ -130,7 +130,7 @@ Synthesis and simulation runs have no layout figures.
      - +11.6 ps
      - 9 tracks
      - 0
-     - not recorded
+     - 25,183 um² (18,243 cells, 6,940 macros)
      - r5t
 
 Sign-off runs

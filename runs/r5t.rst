@@ -19,6 +19,8 @@ clock tree setup slack         -11.4 ps        +19.8 ps
 global route setup slack       +13.5 ps        +16.8 ps
 final setup / hold             +17.9 / +9.9    +37.6 / +11.6
 router violations              0               0
+cells, final netlist           127,125         124,751
+standard-cell area             18,431 um²      18,243 um²
 =============================  ==============  ==============
 
 The M6 capacity that the global router counts is the same to the track in both runs, so the
