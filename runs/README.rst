@@ -161,6 +161,17 @@ Sign-off runs
      - 1002f18
      - all but routing, clocks, sdc, constrained and exceptions, recorded
      - 23 passed, none failed (record signoff-r4)
+   * - signoff-r4-audit
+     - r4
+     - a030b4b
+     - routing, clocks, sdc, constrained, exceptions, with patience 8
+     - all five passed their items in 4 h 19 min; routing's one failed item asked for the
+       removal of its pending row, since nothing failed under it (record signoff-r4-audit)
+   * - signoff-r4-project
+     - r4
+     - 223ab89
+     - frozen, rebuilt, levels, faults
+     - nothing to judge in this configuration (N/A)
    * - ci, early
      - CI placement
      - 1002f18
@@ -168,4 +179,4 @@ Sign-off runs
      - all passed
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-r4.
+signoff-r4. The runs signoff-r4-audit and signoff-r4-project were not recorded.
