@@ -1,5 +1,8 @@
 BUILD ?= build
 SIGNOFF_CONFIG = signoff/rmc.toml
+# cores for the sign-off command, pinned so that runs repeat; extra flags such as --record
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci model signoff
 
@@ -26,5 +29,6 @@ own-checks: gds
 
 signoff: gds
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/rmc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/rmc || status=1; \
 	exit $$status

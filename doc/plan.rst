@@ -375,7 +375,9 @@ With the synthesized cells after scan replacement (13,884 um²) and the macros, 
 of 45,351 um², 173.880 um wide and 260.820 um tall after rounding to whole sites and rows. The
 die adds 1.08 um at each side and 1.62 um at the top and bottom, so that it keeps the aspect
 ratio too. The outline frozen at RTL freeze is 176.040 um wide and 264.060 um tall, a die area of
-46,485 um².
+46,485 um². Since then the floorplan settings hold the core as fixed numbers (173.880 x 260.820 um,
+3,220 sites by 966 rows) instead of computing it from the netlist area, so that no later synthesis
+or ECO can move the outline, and the floorplan check holds the core and the die to these numbers.
 
 Macro placement
 ~~~~~~~~~~~~~~~

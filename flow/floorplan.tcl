@@ -21,7 +21,7 @@ proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# outline from the netlist area
+# areas, for the report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,17 +43,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# The width steps by enough sites that the height at the exact aspect ratio
-# is a whole number of rows.
-set site_step 1
-while {abs(fmod($site_step * $site_width * $aspect_ratio / $row_height + 0.5, 1) - 0.5) > 1e-6} {
-  incr site_step
+# The frozen outline must be whole sites and rows.
+foreach {size step what} [list $core_width $site_width sites $core_height $row_height rows] {
+  set count [expr {$size / $step}]
+  if {abs($count - round($count)) > 1e-6} {
+    error "the core's [expr {$what eq "sites" ? "width" : "height"}] $size um is not a whole number of $what of $step um"
+  }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set sites [expr {$site_step * round(sqrt($core_area / $aspect_ratio) / $site_width / $site_step)}]
-set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_width * $aspect_ratio / $row_height)}]
-set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -7,6 +7,10 @@ import re
 import sys
 
 # targets
+# the outline frozen with the RTL (doc/plan.rst, Outline), in um
+CORE_SIZE_UM = (173.880, 260.820)
+DIE_SIZE_UM = (176.040, 264.060)
+OUTLINE_TOLERANCE_UM = 0.0005
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.005
 ASPECT_RATIO = 1.5
@@ -210,10 +214,10 @@ def macro_box(layout, sizes, component):
 
 
 def check_outline(checker, floorplan, sizes, sites, settings):
-    checker.expect(float(settings["core_utilization"]) == UTILIZATION, "utilization setting",
-                   f"core_utilization is {settings['core_utilization']}")
-    checker.expect(float(settings["aspect_ratio"]) == ASPECT_RATIO, "aspect ratio setting",
-                   f"aspect_ratio is {settings['aspect_ratio']}")
+    for key, value in zip(("core_width", "core_height"), CORE_SIZE_UM):
+        setting = settings.get(key)
+        checker.expect(setting is not None and abs(float(setting) - value) <= OUTLINE_TOLERANCE_UM,
+                       "outline setting", f"{key} is {setting} (frozen at {value:.3f} um)")
 
     left, bottom, right, top = core_box(floorplan.row_boxes(sites))
     core_area = (right - left) * (top - bottom)
@@ -231,10 +235,18 @@ def check_outline(checker, floorplan, sizes, sites, settings):
     checker.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                    f"{100 * utilization:.2f}% of a {right - left:.3f} x {top - bottom:.3f} um core "
                    f"at the floorplan (target {100 * UTILIZATION:.0f}%)")
+    checker.expect(abs(right - left - CORE_SIZE_UM[0]) <= OUTLINE_TOLERANCE_UM
+                   and abs(top - bottom - CORE_SIZE_UM[1]) <= OUTLINE_TOLERANCE_UM, "core outline",
+                   f"core {right - left:.3f} x {top - bottom:.3f} um "
+                   f"(frozen at {CORE_SIZE_UM[0]:.3f} x {CORE_SIZE_UM[1]:.3f} um)")
     aspect = (top - bottom) / (right - left)
     checker.expect(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, "aspect ratio",
                    f"core height over width {aspect:.4f} (target {ASPECT_RATIO})")
     die_left, die_bottom, die_right, die_top = floorplan.die
+    checker.expect(abs(die_right - die_left - DIE_SIZE_UM[0]) <= OUTLINE_TOLERANCE_UM
+                   and abs(die_top - die_bottom - DIE_SIZE_UM[1]) <= OUTLINE_TOLERANCE_UM, "die outline",
+                   f"die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um "
+                   f"(frozen at {DIE_SIZE_UM[0]:.3f} x {DIE_SIZE_UM[1]:.3f} um)")
     die_aspect = (die_top - die_bottom) / (die_right - die_left)
     checker.expect(abs(die_aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, "die aspect ratio",
                    f"die height over width {die_aspect:.4f} (target {ASPECT_RATIO})")

@@ -69,3 +69,9 @@ max = 0
 figure = "return_latency_spread_cycles"
 value = "bench_return_latency_max_cycles - bench_return_latency_min_cycles"
 max = 0
+
+# outline frozen with the RTL: die 176.040 x 264.060 um, 1.5 times as tall as wide at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46485.0
+max = 46486.0

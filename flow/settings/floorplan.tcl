@@ -1,5 +1,8 @@
-set core_utilization 0.46
-set aspect_ratio 1.5
+# The outline, frozen with the RTL: a core of 3,220 sites by 966 rows. doc/plan.rst
+# (Outline) derives it from the synthesized area at 46% starting utilization and an
+# aspect ratio of 1.5. It stays fixed here, so that no later synthesis or ECO moves it.
+set core_width 173.880
+set core_height 260.820
 # The die keeps the core's aspect ratio too: 1.08 um is 20 sites and 1.62 um is
 # six rows, so both the core and the die are 1.5 times as tall as wide.
 set core_margin_x 1.08
