@@ -20,7 +20,7 @@ PNR_REPORTS = $(PNR_DIR)/reports
 PNR_LOGS = $(PNR_DIR)/logs
 export PLATFORM_DIR NUM_CORES SYNTH_NETLIST PNR_SDC PNR_REPORTS PNR_HOOK_DIR
 
-.PHONY: floorplan place cts global-route route final gds views images bus-plan congestion layout-image check-floorplan pin-order FORCE
+.PHONY: floorplan place cts global-route route eco final gds views images bus-plan congestion layout-image check-floorplan pin-order FORCE
 FORCE:
 
 # A stage reruns when the hash of its inputs and command changes, never on a
@@ -67,7 +67,9 @@ $(eval $(call pnr_stage,6_1_groute,global_route,5_cts,flow/settings/route.tcl fl
   flow/clock_arrival.tcl flow/report_clock.tcl flow/report_congestion.tcl))
 $(eval $(call pnr_stage,6_2_route,detail_route,6_1_groute,flow/settings/route.tcl flow/report_timing.tcl \
   flow/clock_arrival.tcl flow/report_clock.tcl $(wildcard $(PNR_HOOK_DIR)/pnr_route.tcl)))
-$(eval $(call pnr_stage,6_final,finish,6_2_route,flow/settings/finish.tcl flow/report_timing.tcl \
+$(eval $(call pnr_stage,6_3_eco,eco,6_2_route,flow/settings/route.tcl flow/settings/eco.tcl flow/report_timing.tcl \
+  flow/clock_arrival.tcl flow/report_clock.tcl $(wildcard $(PNR_HOOK_DIR)/pnr_eco.tcl)))
+$(eval $(call pnr_stage,6_final,finish,6_3_eco,flow/settings/finish.tcl flow/report_timing.tcl \
   flow/clock_arrival.tcl flow/report_clock.tcl))
 
 # global route of the placement, to judge congestion and wire delay
@@ -174,6 +176,7 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 global-route: $(PNR_DIR)/6_1_groute.odb
 route: $(PNR_DIR)/6_2_route.odb
+eco: $(PNR_DIR)/6_3_eco.odb
 final: $(PNR_DIR)/6_final.odb
 congestion: $(PNR_REPORTS)/congestion.rpt
 layout-image: $(PNR_DIR)/layout.png
