@@ -517,6 +517,92 @@ every macro wrapper in one cycle, and the gates' enables must be set up before t
 at the gate. Long paths are fixed in the RTL while placed timing at the slow corner is still more
 than about 5% short.
 
+Metal-only ECO
+--------------
+
+A later release may need a change of logic after the base layers are made. The layout of this
+release has no spare cells, so a change of logic goes through the layout flow again, and even
+the ECO stage after detailed routing resizes and adds cells, which changes the base layers. For
+the next layout spare cells are planned, so that a small change of logic can be made with new
+masks from V1 upward alone. The cell pins lie on M1 and signal routing starts at M2 with its
+vias inside the pins, so M1 and every layer below it stay as they are.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares stand in groups, each a single run of 82 sites in one row. All are LVT cells, like
+the tie cells that synthesis uses. A metal-only change cannot swap a threshold flavour later,
+and a spare is most often needed on a late path. None of the kinds below is barred by the flow.
+
+==================  =====  ==========  =====================================================
+Cell                Count  Width (um)  Use
+==================  =====  ==========  =====================================================
+``NAND2x1``         2      0.324       logic
+``NOR2x1``          2      0.324       logic
+``INVx2``           2      0.216       logic, the select of a mux
+``BUFx2``           2      0.270       repeater or hold delay
+``AO22x1``          1      0.486       2:1 mux with one of the inverters, because the kit
+                                       has no mux cell
+``SDFHx1``          1      1.350       flop, stitched into a scan chain
+``TIELOx1``         1      0.162       holds every spare input of the group low
+``TIEHIx1``         1      0.162       a constant 1 for a patch
+group               12     4.428       1.20 um² (82 sites)
+==================  =====  ==========  =====================================================
+
+Groups stand on a grid of 264 sites by 52 rows (14.256 x 14.040 um, 200 um² of core). The grid
+has 12 columns and 18 rows of points in the core. A point that falls on a macro, its halo or a
+pin strip moves to the nearest free run of 82 sites, and a point with none within one grid step
+is dropped. About 15% of the core is macro, so about 183 groups remain, with 219 um² of cells:
+1.2% of the standard-cell area of run r4 (18,431 um²). The placed utilization then rises from
+56.5% to about 57.0%. Away from the macros, any point of the rows lies within 14.2 um of a
+group's centre by Manhattan distance.
+
+Tie-off
+~~~~~~~
+
+Every input of a spare gate is held low by its group's ``TIELOx1`` (17 inputs), so that the
+group draws only leakage, and every output is left open. The flop's D input is tied low as well.
+Its scan input, scan enable and clock are those of its place in a chain, so the 16 chains each
+grow by 11 or 12 flops, the clock tree gets about 183 more sinks (0.8%) and the flop is tested
+like every other one. The gates and tie cells carry dont_touch, so that no repair resizes or
+removes them. The flop must not carry it, because a dont_touch flop stops the tree builder, and
+its chain keeps it in the netlist.
+
+The groups are added in the scan swap stage, after the floorplan and before the stitch, at
+fixed positions with status FIRM, so that placement, the tree and every repair leave them
+where they are. The floorplan stage stays as it is, and its check of 46% starting utilization
+is not affected.
+
+Reconnection
+~~~~~~~~~~~~
+
+A metal-only ECO starts from the final database of the release that is to change.
+
+1. The changed RTL is synthesized, and the cone of logic in front of each changed register is
+   mapped onto the spare kinds. No tool computes such a patch, so the cone is copied from the
+   new netlist by register name and written in NAND2, NOR2, INV, BUF, AO22 and flops.
+2. Each patch cell takes the nearest unused spare of its kind. A spare input leaves the tie
+   net and joins its patch net, and the spare output drives its net.
+3. Logic that the change makes dead cannot be removed, because it lies in the base layers. Its
+   inputs go to the nearest group's tie cell, its outputs are left open, and it counts as a
+   spare from then on.
+4. Every cell is locked. The nets that gained or lost a pin lose their wires, and only those
+   are routed again, by incremental global routing and detailed routing, as in the ECO stage.
+   Fillers stay as they are, because no cell moves. No repair by sizing or buffering is run.
+   A late path can only take spare buffers or inverters as repeaters, and a hold miss a spare
+   buffer as delay.
+
+The ECO is accepted when all of these hold:
+
+- The COMPONENTS of the new DEF equal those of the old one in name, master, place and
+  orientation.
+- An XOR of the two GDS files, each layer merged, is empty on every layer up to M1. The M1
+  pads of new V1 vias must therefore lie inside the cell pins, as the vias in pins of the
+  router give them.
+- The detailed router leaves no violation.
+- The ECO netlist is proved equal to the newly synthesized netlist.
+- The full sign-off passes.
+
 What the figures rest on
 ------------------------
 
