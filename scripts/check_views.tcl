@@ -53,7 +53,7 @@ if {$::env(CHECK_STEP) eq "netlist"} {
   set count 0
   foreach pin [all_registers -rise_clock $::env(CHECK_CLOCK) -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell ref_name] in $macro_masters} continue
     if {[llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} continue
     set sum [expr {$sum + [clock_midway $pin]}]
     incr count
