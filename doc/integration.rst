@@ -1,51 +1,146 @@
 Integration notes
 =================
 
-Omphacite-RMC is delivered as one hard block, ``rmc``, 176.040 um wide and 264.060 um tall
-(46,485 um², fixed at RTL freeze). It sits between the front end and correction engine of one DDR5 channel on its west
-edge and the channel's scheduler and PHY data path on its east edge, and the processor has one
-instance on each of its twelve channels. The ports, fields, ordering and reset behaviour are
-specified in Interface and behaviour, which is normative. These notes give what the block needs
-from its neighbours and from the top, and what the top can rely on.
+Omphacite-RMC is delivered as one hard block, ``rmc``, and the processor has one instance on each
+of its twelve channels. The front end and correction engine connect on the west edge, and the
+channel's scheduler and PHY data path on the east edge. The ports, fields, ordering and reset
+behaviour are specified in Interface and behaviour, which is normative. These notes give what the
+block needs from its neighbours and from the top, and what the top can rely on. Figures name the
+run that gave them: layout run r4, its sign-off runs signoff-r4 (SO4) and signoff-r4-audit (SO4A),
+and the hand-off views written from r4 at commit 157385c (r4 views).
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze. The origin is the lower left corner of the die.
+
+========  ==============================  ==========
+Outline   Width x height                  Area
+========  ==============================  ==========
+die       176.040 um x 264.060 um         46,485 um²
+core      173.880 um x 260.820 um         45,351 um²
+========  ==============================  ==========
+
+The core is inset 1.08 um from the west and east edges and 1.62 um from the south and north
+edges. Pins lie on M4 and M6 and alternate between the two in the order of each edge, starting
+with M4. Each pin is 0.2 um deep from the die edge and one wire wide (0.024 um on M4, 0.032 um on
+M6), and it is centred on a track of its layer. The south edge has no pins.
+
+=====  =====  ===========  =====================  ==============
+Edge   Pins   M4 and M6    Span, um               Order
+=====  =====  ===========  =====================  ==============
+west   1,519  760 and 759  y = 28.140 to 261.996  south to north
+east   1,401  701 and 700  y = 28.140 to 261.852  south to north
+north  35     18 and 17    x = 4.473 to 171.585   west to east
+=====  =====  ===========  =====================  ==============
+
+The order of every pin is committed with the layout flow, one file an edge in ``flow/pins/``, and
+the LEF view gives each pin's shape. On the tall edges the line bits follow the buffer macros
+inside, so that bit i of every line bus sits at the height of the macro that holds it. Band b
+(b = 0 to 4) carries lines b and b + 5. Within a band the pins run, for j = 0 to 63, as bit
+64b + j of the input bus, the same bit of the output bus, then bit 64(b + 5) + j of both. The
+neighbours must take the same order.
+
+====================  ===================  ===================================================
+Section               Span, um             Pins, south to north
+====================  ===================  ===================================================
+band 0                28.140 to 56.016     west: ``west_wr_data`` and ``west_rsp_data``,
+                                           east: ``east_ret_data`` and ``east_wr_data``,
+                                           bits 0 to 63 and 320 to 383
+band 1                67.020 to 94.928     the same buses, bits 64 to 127 and 384 to 447
+band 2                105.900 to 133.776   the same buses, bits 128 to 191 and 448 to 511
+band 3                144.780 to 172.688   the same buses, bits 192 to 255 and 512 to 575
+band 4                183.660 to 211.536   the same buses, bits 256 to 319 and 576 to 639
+west slice            222.588 to 250.384   ``west_wr_data`` and ``west_rsp_data`` bits 640 to
+                                           703, in pairs
+west control          250.524 to 261.996   ``west_rsp_valid``, ``west_rsp_ready``,
+                                           ``west_rsp_tag``, ``west_rsp_status``,
+                                           ``west_wr_valid``, ``west_wr_ready``,
+                                           ``west_req_valid``, ``west_req_ready``,
+                                           ``west_req_data`` bits 0 to 95
+east control          211.788 to 261.852   ``east_ret_valid``, ``east_ret_ready``,
+                                           ``east_ret_tag``, ``east_wr_valid``,
+                                           ``east_wr_ready``, ``east_idle``,
+                                           ``east_replay_valid``, ``east_replay_ready``,
+                                           ``east_replay_tag``, ``east_cmd_valid``,
+                                           ``east_cmd_ready``, ``east_cmd_data`` bits 0 to 95
+====================  ===================  ===================================================
+
+Buses in the control sections run from bit 0 upwards. The north edge carries ``scan_in[i]`` and
+``scan_out[i]`` in pairs for chains 0 to 7, then ``scan_en``, ``clk`` and ``rst_n``, then the
+pairs of chains 8 to 15, spread evenly over the edge. ``clk`` is on M6 at x = 87.996 um.
+
+The LEF view obstructs the whole outline on M1 to M9. The top therefore places no cell and routes
+no signal over the block, and it reaches each pin from outside the edge on the pin's own layer.
+Inside, signals use M2 to M7, and M8 and M9 carry the power mesh.
 
 Clock and reset
 ---------------
 
-``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in functional mode and at 100 MHz in
-scan shift, and enters on the north edge. The block's port budgets count from the mean arrival
-of ``clk`` at its own port registers, so the top must balance the block's clock insertion, which
-its Liberty view gives, against the flops of the neighbours.
+``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in functional mode and at 100 MHz in scan
+shift. One tree from the ``clk`` pin serves every flop, clock gate and macro. The port budgets
+count from the mean clock arrival at the flops of the block, so the top balances the clock of the
+neighbouring port flops against that arrival.
 
-``rst_n`` is active low and asynchronous at the pin. It may fall at any time and passes a
-synchronizer of three flops inside the block, whose output resets the port ready flops and,
-through a fourth flop, the logic behind them. Every reset behind it is synchronous. ``clk`` must
-run while ``rst_n`` is low, and ``rst_n`` must stay low for at least four cycles. The edges at
-which the readies and valids fall and rise are given in Interface and behaviour, section Reset.
+======  ===============  ==================  ===============  ==========================
+Corner  Mean arrival,    Port-register skew  Mean arrival,    Clock tree path in the
+        SO4A             (limit 47.05 ps),   r4 views         Liberty, min to max,
+                         SO4A                                 r4 views
+======  ===============  ==================  ===============  ==========================
+SS      385.3 ps         17.7 ps             371.4 ps         342.7 to 410.5 ps
+TT      275.9 ps         12.6 ps             266.3 ps         244.7 to 291.0 ps
+FF      214.0 ps         12.2 ps             206.7 ps         185.8 to 227.2 ps
+======  ===============  ==================  ===============  ==========================
+
+Sign-off drives ``clk`` with a ``BUFx4_ASAP7_75t_R``, while the views are written with no driver on
+``clk``. The driver accounts for about 11 ps of the difference at SS, and the tree and driver of the
+top add to the figures of the views in the same way. The mean arrival of the views is taken over
+the 23,603 flops, midway between early and late arrival. The clock tree path of the Liberty views
+runs from the earliest to the latest arrival at a flop, without derates.
+
+``rst_n`` is active low and asynchronous at the pin. It passes a synchronizer of three flops, whose
+last stage resets the port ready flops, and one more flop delays it for the logic behind them.
+Every reset behind the synchronizer is synchronous. ``clk`` must run while ``rst_n`` is low, and
+``rst_n`` must stay low for at least four cycles.
+
+==========================================  ==============================================
+Edge, counted from the first edge at which  What is seen at the ports
+``rst_n`` is sampled low (edge 1)
+==========================================  ==============================================
+edges 1 to 4                                transfers still take place, and any transfer
+                                            before edge 5 may be lost
+after edge 4                                every ready is low
+after edge 5                                every valid is low
+==========================================  ==============================================
+
+Release follows the same count. Readies may rise after the fourth edge at which ``rst_n`` is
+sampled high, and the logic leaves reset one edge later. The block then comes up in this order:
+
+==========================================  ==============================================
+Event                                       When
+==========================================  ==============================================
+``east_ret_ready`` rises                    first cycle after reset
+returns are taken and dropped               until the drain ends
+remap table clear                           first 256 cycles after reset
+drain ends                                  first cycle after the clear in which
+                                            ``east_idle`` is high
+``west_req_ready`` rises                    within four cycles after the drain ends
+==========================================  ==============================================
+
+The scheduler may still perform and return the commands that it took before the reset, and the
+block drops those returns. The scheduler raises ``east_idle`` once it holds no command of this
+block that it has not performed and no read that it has not returned, and the block stays closed
+to the west until then. A scheduler that is reset together with the block holds nothing and can
+raise ``east_idle`` at once. ``east_idle`` is a level with no handshake and is timed as an east
+input.
 
 A reset of the block alone has these effects:
 
 - Every read taken and not answered is lost and gets no response. Every write not yet sent east,
   and every dirty slice not yet written back, is lost.
-- The remap table is cleared, which takes 256 cycles, and the region bases return to zero. The
-  configuration must be loaded again.
+- The remap table is cleared and the region bases return to zero, so the configuration must be
+  loaded again.
 - No port takes a transfer while the logic behind it is in reset.
-
-After the release the block comes up in this order:
-
-=========================================  ===================================================
-Event                                      Condition
-=========================================  ===================================================
-``east_ret_ready`` rises                   first cycle after reset
-returns are taken and dropped              until the drain ends
-table clear                                first 256 cycles after reset
-drain ends, ``west_req_ready`` rises       first cycle after the clear in which ``east_idle``
-                                           is high
-=========================================  ===================================================
-
-The scheduler may still perform and return the commands that it took before the reset, and the
-block drops those returns. The scheduler raises ``east_idle`` once it holds no such command, and
-the block stays closed to the west until then. A scheduler that is reset together with the block
-holds nothing and can raise ``east_idle`` at once.
 
 The block has no time-out on reads in flight. A scheduler that loses commands, for example in a
 reset of its own, leaves those reads unanswered and their tags in use, so the block must be reset
@@ -89,9 +184,10 @@ Obligations of the scheduler
   Bit 8 of every tag that the block sends is zero, and a return with bit 8 set is taken and
   dropped. Writes and spare writes have no return. Returns may come in any order.
 - A replay names a 7-bit read tag. The scheduler must send that read again with the same line
-  address and tag. It must therefore keep the line address of the latest read of each tag.
+  address and tag, so it must keep the line address of the latest read of each tag.
 - ``east_idle`` must be high only while the scheduler holds no command of this block that it has
-  not returned, and it must rise after every reset of the block.
+  not performed and no read that it has not returned, and it must rise after every reset of the
+  block.
 - Spare reads and spare writes address the spare region, whose bases the configuration sets.
   They are ordinary line commands to the scheduler.
 
@@ -130,47 +226,91 @@ Ports          Input delay  Output delay  Minimum    Driver                 Load
 ``east_*``     424 ps       424 ps        0 ps       ``BUFx4_ASAP7_75t_R``  4 fF
 =============  ===========  ============  =========  =====================  ======
 
-An input must settle within its input delay of the clock edge at the block's port registers. An
-output settles within 941 ps less its output delay (565 ps west, 517 ps east), which leaves the
-neighbour the output delay. The minimum of 0 ps means that inputs may change at the edge and that
-the neighbour must not need the block's outputs held after it. ``east_idle`` is timed as an east
-input. ``rst_n`` is asynchronous, and the scan ports are timed in shift mode at 10 ns.
+Delays count from the mean clock arrival at the flops of the block. An input must settle within
+its input delay of that arrival, and an output settles within 941 ps less its output delay
+(565 ps west, 517 ps east), which leaves the neighbour the output delay. After the 28 ps of setup
+uncertainty, the block has 537 ps inside for a west port and 489 ps for an east port. The minimum
+of 0 ps means that inputs may change at the arrival and that the neighbour must not need the
+block's outputs held after it. ``east_idle`` is timed as an east input. ``rst_n`` is asynchronous
+and is timed only by a maximum delay of one period to the synchronizer. The scan ports are timed
+at the west budget in both modes.
 
-Pins
-----
+The table below gives the worst slack of each edge against these budgets. The first figure comes
+from the Liberty view of the corner, timed with a propagated clock in a design that takes the
+block, with the driver and load above. The figure in parentheses comes from the netlist,
+parasitics and constraints of the block itself, with their 5% derates.
 
-Pins lie on M4 and M6, alternating between the two. Signals inside the block route on M1 to M7,
-and M8 and M9 carry its power mesh, so the top routes no signal over the block.
+======  ====  ===============  ===============  ===============  ===============
+Corner  Edge  Input setup, ps  Input hold, ps   Output setup,    Output hold, ps
+                                                ps
+======  ====  ===============  ===============  ===============  ===============
+SS      west  +73.1 (+49.4)    +79.8 (+29.4)    +170.9 (+122.5)  +122.7 (+85.7)
+SS      east  +68.4 (+44.9)    +86.0 (+50.5)    +160.6 (+106.3)  +106.6 (+62.6)
+TT      west  +209.7 (+196.4)  +48.8 (+16.0)    +301.3 (+267.8)  +78.9 (+53.7)
+TT      east  +192.1 (+175.5)  +54.2 (+28.2)    +279.1 (+242.2)  +69.7 (+39.2)
+FF      west  +277.1 (+266.5)  +29.7 (+8.6)     +363.9 (+338.2)  +51.3 (+32.6)
+FF      east  +260.0 (+246.9)  +33.3 (+15.0)    +341.9 (+314.9)  +48.2 (+25.1)
+======  ====  ===============  ===============  ===============  ===============
 
-=====  =====  ============================================================================
-Edge   Pins   Ports
-=====  =====  ============================================================================
-west   1,519  ``west_*``, line bits in the height bands of the buffer macros, the slice bits
-              above them, the request and the response's control at the north end
-east   1,401  ``east_*``, line bits in the same bands, command, return control and tag,
-              replay and ``east_idle`` at the north end
-north  35     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-=====  =====  ============================================================================
+At the slow corner a west input thus uses 464 of its 537 ps inside, and an east input 421 of its
+489 ps, both at a ready input that pops its output register (``west_rsp_ready`` and
+``east_wr_ready``). The tightest hold is at the west inputs at the fast corner, at
+``west_req_data[95]`` under the block constraints. 17 inputs, ``west_req_data`` bits 73 to
+89, are read by no flop and have no timing arc.
 
-The bit order on each edge follows the buffer macros inside, so that bit i of every line bus sits
-at the height of the macro that holds bit i. The neighbours take the same order. The order files
-``flow/pins/west.txt``, ``east.txt`` and ``north.txt`` give each pin's position, from south to
-north on the tall edges and from west to east on the north edge, and the block's LEF view shows
-where each pin lies.
+The Liberty views carry no derate. With the derates removed and the same drivers, the slack of
+the four worst fast-corner inputs under the block constraints comes within 8 ps of the Liberty
+figures, and with the derates the Liberty figures are 11 to 54 ps better. The top must therefore
+take the figures in parentheses as the margin of the block, or time the block flat. The views
+must be timed with a propagated clock, because with an ideal clock the timer backs the clock tree
+path of the model out of every arc.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. It is timed at the slow
-corner (0.63 V, 100 C) and for hold also at the fast one. Power enters from the processor's bumps
-into the block's M9 straps. The design assumes one ``VDD`` and one ``VSS`` bump every 50 um in
-each direction over the block, and the top must place the bumps on that pitch or check the drop
-again. The static drop from the bumps to the cells is held within 3% of the supply on each rail.
-The drop in the package and the processor's grid above the bumps is not part of that figure.
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's 0.7 V. It is timed at three
+corners: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The top connects to the M9
+straps, which are the supply pins of the LEF view. The M8 straps below them join the mesh inside
+and are no pins.
 
-The grid is sized for the macros at 2.5 mW for each 256x64, 4 mW for the 64x256 and 1.5 mW for
-each 64x64 register file, 30.5 mW in all. These are estimates. The block's total power on its
-workload is reported by sign-off on the final netlist.
+=====  ==========  ========  ========  =======  ============  ================================
+Layer  Direction   Width     Pitch     Net      First centre  Straps
+=====  ==========  ========  ========  =======  ============  ================================
+M9     vertical    1.6 um    12.96 um  ``VSS``  x = 4.080 um  14, from y = 1.611 to 262.449 um
+M9     vertical    1.6 um    12.96 um  ``VDD``  x = 6.680 um  13, from y = 1.611 to 262.449 um
+M8     horizontal  1.6 um    6.48 um   ``VSS``  y = 4.620 um  40
+M8     horizontal  1.6 um    6.48 um   ``VDD``  y = 7.220 um  40
+=====  ==========  ========  ========  =======  ============  ================================
+
+Power enters from the processor's bumps into the M9 straps. The grid assumes one ``VDD`` and one
+``VSS`` bump every 50 um in each direction over the block, and the top must place the bumps on
+that pitch or check the drop again. The static drop from the bumps to the cells must stay within
+3% of the supply on each rail, 18.9 mV at the slow corner. The drop in the package and in the
+processor's grid above the bumps is not part of that figure.
+
+================================  =========================================  =====
+Figure                            Value                                      Run
+================================  =========================================  =====
+power on the workload, SS         148.6 mW, 110.5 mW of it in the macros     SO4
+                                  (estimate)
+static drop, ``VDD``              1.63% (10.3 mV) (estimate)                  SO4
+static drop, ``VSS``              1.70% (10.7 mV) (estimate)                  SO4
+================================  =========================================  =====
+
+Sign-off adds the specification's macro powers to the internal power that the macros' Liberty
+views give for the workload. The Liberty views of the block carry timing only, so the top takes
+the block's power from this table.
+
+=====================  =====  =============  =================
+Macro                  Count  Specification  Sign-off, r4
+=====================  =====  =============  =================
+``fakeram_256x64``     4      2.5 mW         5.5 mW each
+``fakeram7_64x256``    1      4.0 mW         7.3 mW
+``fakeregfile_64x64``  11     1.5 mW         7.4 mW each
+all macros             16     30.5 mW        110.5 mW
+=====================  =====  =============  =================
+
+Every macro figure is an estimate, and so are the workload power and the drop that rest on it.
 
 Scan and test modes
 -------------------
@@ -180,32 +320,67 @@ Port                Dir   Width  Use
 ==================  ====  =====  ===================================================
 ``scan_en``         in    1      1 in shift mode, 0 in functional mode and capture
 ``scan_in``         in    16     chain inputs
-``scan_out``        out   16     chain outputs
+``scan_out``        out   16     chain outputs, each driven by a buffer
 ==================  ====  =====  ===================================================
 
-The flops are stitched into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``, of about
-1,100 flops each (an estimate until the chains are stitched). Shift runs at 100 MHz, so one load takes
-about 11 us. ``scan_en`` also opens every clock gate, so that all flops shift. ``rst_n`` must stay
-high during shift. Capture runs in functional
-mode with ``scan_en`` low. The SRAM macros have no test access, and a pattern generator must treat
-their outputs as unknown. The flow reports the flops of each chain in order with the layout.
+The 23,603 flops are stitched into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
+5, 10 and 15 hold 1,476 flops and the other thirteen 1,475 (r4). No chain needs a lockup latch,
+and no chain ends on a synchronizer stage. The scan flop has only an inverted output, so every
+flop of a chain inverts the bit that it passes on. The layout flow reports each chain's flops in
+shift order (``scan_chains.rpt`` among the reports of the layout build), and a pattern generator
+takes the order and the inversions from that report.
+
+Shift runs at 100 MHz, so one load of 1,476 bits takes about 15 us. In shift mode the
+constraints hold ``scan_en`` at 1, which selects the scan input of every flop and opens every clock
+gate. They keep the functional uncertainties (28 ps setup, 8 ps hold), derates and port budgets,
+and time the scan ports at the west budget. Sign-off reads +465.9 ps of setup at SS and +10.8 ps of
+hold at FF in shift mode (SO4). ``rst_n`` must stay high during shift. Capture runs in functional
+mode with ``scan_en`` low.
+
+``scan_en`` is held constant in each mode, so its change between shift and capture is not timed,
+and the test program must let it settle across its buffer tree. The SRAM macros have no test
+access, and a pattern generator must treat their outputs as unknown.
 
 Hand-off views
 --------------
 
-``make views`` builds the views below from a clean checkout. None of them is committed.
+``make views`` writes the views below from the routed layout into ``views`` under the build
+folder. None of them is committed.
 
-=========  ==========================================================================
-View       Content
-=========  ==========================================================================
-GDS        the routed layout, with the macros as placed instances
-LEF        the abstract: outline, pins on M4 and M6, obstructions, supply pins
-Liberty    the block's timing and power model, one file for the slow corner and one for
-           the fast corner
-netlist    the final Verilog netlist with scan chains stitched
-SPEF       the extracted parasitics of the final layout
-SDC        the constraints of the functional and the shift mode
-=========  ==========================================================================
+=====================  ==========================================================================
+File                   Content
+=====================  ==========================================================================
+``rmc.gds``            the routed layout with the kit's cells merged in. The 16 macros are
+                       empty cells, because the kit has no layout for them.
+``rmc.lef``            the abstract: outline, signal pins on M4 and M6, ``VDD`` and ``VSS`` pins
+                       on the M9 straps, and obstructions over the outline on M1 to M9
+``rmc_ss.lib``,        timing models of the three corners, each written in a session with its
+``rmc_tt.lib``,        own corner alone, from constraints without a driving cell
+``rmc_ff.lib``
+``rmc.v``              the final netlist with the scan chains stitched, without fill and taps
+``rmc.spef``           the parasitics of the final layout, which every timing view reads
+``rmc.sdc``            the functional-mode constraints, with every port delay as a number
+=====================  ==========================================================================
 
-Timing in the views rests on RAM models that have a typical view only, with a 10% derate, so
-every figure through a macro is an estimate.
+The port delays of the SDC refer to the clock pin of one register, chosen with all three corners
+loaded as the register nearest the mean arrival. In the r4 views it is
+``inflight.addr_q[1339]$_DFFE_PP_/CLK``, within 0.1 ps of the mean at each corner. The SDC sources
+no other file. Shift-mode constraints are not among the views and are described above.
+
+``make check-views`` reads the views back in fresh sessions and fails on a missing or empty view,
+a warning, a port that the netlist, the LEF and the Liberty disagree on, a port delay that is not
+a number, or a port over its budget in the table of Port timing. It also fails where the early
+clock-to-output of an output does not fall from SS to TT to FF, which would show a fast view
+written with the slow corner's clock. On the r4 views all 2,903 timed ports pass at every corner.
+``make check-views-bad-input`` runs the same check on views with one setup arc made longer than
+its budget and passes only when the check fails on that arc.
+
+What the figures rest on
+------------------------
+
+The three macro types have a typical view only, with a 10% derate on their delays in the block's
+constraints. Every view at every corner uses that typical view for the macros. Every timing
+figure of a path through a macro is therefore an estimate, and so are the macro powers, the
+workload power and the static drop given under Power. The port and clock figures above are not,
+since every port path starts or ends at a flop, no macro lies on it, and the clock figures are
+taken at the flops.
