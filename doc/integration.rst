@@ -219,25 +219,12 @@ not change which ways a lookup reads.
 Port timing
 -----------
 
-=============  ===========  ============  =========  =====================  ======
-Ports          Input delay  Output delay  Minimum    Driver                 Load
-=============  ===========  ============  =========  =====================  ======
-``west_*``     376 ps       376 ps        0 ps       ``BUFx4_ASAP7_75t_R``  4 fF
-``east_*``     424 ps       424 ps        0 ps       ``BUFx4_ASAP7_75t_R``  4 fF
-=============  ===========  ============  =========  =====================  ======
-
-Delays count from the mean clock arrival at the flops of the block. An input must settle within
-its input delay of that arrival, and an output settles within 941 ps less its output delay
-(565 ps west, 517 ps east), which leaves the neighbour the output delay. After the 28 ps of setup
-uncertainty, the block has 537 ps inside for a west port and 489 ps for an east port. The minimum
-of 0 ps means that inputs may change at the arrival and that the neighbour must not need the
-block's outputs held after it. ``east_idle`` is timed as an east input. ``rst_n`` is asynchronous
-and is timed only by a maximum delay of one period to the synchronizer. The scan ports are timed
-at the west budget in both modes.
+The port budgets are given in Interface and behaviour (Port timing): 376 ps at the west ports and
+424 ps at the east ports, counted from the mean clock arrival at the flops of the block.
 
 The table below gives the worst slack of each edge against these budgets. The first figure comes
 from the Liberty view of the corner, timed with a propagated clock in a design that takes the
-block, with the driver and load above. The figure in parentheses comes from the netlist,
+block, with the driver and load of the budget table. The figure in parentheses comes from the netlist,
 parasitics and constraints of the block itself, with their 5% derates.
 
 ======  ====  ===============  ===============  ===============  ===============

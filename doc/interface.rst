@@ -66,6 +66,27 @@ the same cycle and holds them until they are taken. The scheduler must drive
 only at an edge where ``east_cmd_valid``, ``east_cmd_ready`` and ``east_wr_ready`` are
 all high. ``east_wr_valid`` is high only while ``east_cmd_valid`` is high.
 
+Port timing
+-----------
+
+The block and its neighbours share each cycle of 941 ps as follows.
+
+=============  ===========  ============  =========  =====================  ======
+Ports          Input delay  Output delay  Minimum    Driver                 Load
+=============  ===========  ============  =========  =====================  ======
+``west_*``     376 ps       376 ps        0 ps       ``BUFx4_ASAP7_75t_R``  4 fF
+``east_*``     424 ps       424 ps        0 ps       ``BUFx4_ASAP7_75t_R``  4 fF
+=============  ===========  ============  =========  =====================  ======
+
+Delays count from the mean clock arrival at the flops of the block. An input must settle within
+its input delay of that arrival, and an output settles within 941 ps less its output delay
+(565 ps west, 517 ps east), which leaves the neighbour the output delay. After the 28 ps of setup
+uncertainty, the block has 537 ps inside for a west port and 489 ps for an east port. The minimum
+of 0 ps means that inputs may change at the arrival and that the neighbour must not need the
+block's outputs held after it. ``east_idle`` is timed as an east input. ``rst_n`` is asynchronous
+and is timed only by a maximum delay of one period to the synchronizer. The scan ports are timed
+at the west budget in both modes.
+
 Addresses
 ---------
 

@@ -197,9 +197,9 @@ $(VIEWS_DIR)/rmc.lef $(VIEWS_DIR)/rmc.v $(VIEWS_DIR)/rmc.sdc &: $(PNR_DIR)/views
 VIEW_FILES = rmc.gds rmc.lef rmc.v rmc.sdc rmc.spef $(foreach corner,$(VIEW_CORNERS),rmc_$(corner).lib)
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
-# read-back of the views against the port budgets of the integration notes
+# read-back of the views against the port budgets of the interface specification
 VIEWS_CHECK = python3 scripts/check_views.py --corners "$(VIEW_CORNERS)" --run "$(PNR_RUN)" \
-  --budgets doc/integration.rst --files "$(VIEW_FILES)"
+  --budgets doc/interface.rst --files "$(VIEW_FILES)"
 .PHONY: check-views check-views-bad-input
 check-views: views
 	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(BUILD)/views_check
