@@ -1,0 +1,1 @@
+s/(push & ~valid0_q)/(1'b1 \& ~valid0_q)/
