@@ -87,6 +87,9 @@ write_netlist $out_dir/rmc.v
 # test enables
 # inferred clock gates come with SE tied low, so it is moved to scan_en as in
 # rmc_clock_gate, or their flops would get no clock in scan shift
+# The hints describe the netlist before this edit, so that netlist is kept as
+# rmc_unedited.v for the proof against the RTL.
+file copy -force $out_dir/rmc.v $out_dir/rmc_unedited.v
 set file [open $out_dir/rmc.v r]
 set lines [split [read $file] "\n"]
 close $file

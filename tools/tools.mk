@@ -44,8 +44,8 @@ synth: $(SYNTH_DIR)/rmc.v $(SYNTH_DIR)/rmc.sdc $(SYNTH_DIR)/rmc_shift.sdc
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(call slow_libs,$(SYNTH_VT)) $(MACRO_LIBS),$(SYNTH_COMMAND) $(shell gatesyn --version))
 
-$(SYNTH_DIR)/rmc.v: $(SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(SYNTH_DIR)/hints
+$(SYNTH_DIR)/rmc.v $(SYNTH_DIR)/rmc_unedited.v &: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/rmc.v $(SYNTH_DIR)/rmc_unedited.v $(SYNTH_DIR)/hints
 	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001\|SEQ-011\|test enables" $(SYNTH_DIR)/synth.log || true
 
@@ -77,12 +77,20 @@ $(EQ_REFERENCE_DIR)/rmc.v: $(EQ_REFERENCE_DIR)/inputs.sha256
 # scan is compared in functional mode, so scan_en is held at 0 and scan_out is
 # taken off both designs, and eqcheck refuses paths through links and inputs in
 # its working folder, so it runs in the real folder with its inputs in in/
-EQ_NETLIST_synth = $(SYNTH_DIR)/rmc.v
+# The hints describe the netlist before the test enable edit of synth.tcl, so
+# that netlist is proved against the RTL and the edit is proved gate to gate.
+# Layout netlists take the job without the control rule, for the reason given
+# at eq-gates-place below.
+EQ_NETLIST_synth = $(SYNTH_DIR)/rmc_unedited.v
 EQ_NETLIST_place = $(BUILD)/pnr/4_place.v
+EQ_NETLIST_final = $(BUILD)/pnr/6_final.v
+EQ_JOB_place = tools/eqcheck/rmc_layout.yaml
+EQ_JOB_final = tools/eqcheck/rmc_layout.yaml
 EQ_HINTS ?= $(SYNTH_DIR)/hints
-EQ_INPUTS = $(EQ_REFERENCE_DIR)/inputs.sha256 $(SYNTH_DIR)/inputs.sha256 tools/eqcheck/rmc.yaml tools/eqcheck/drop_ports.tcl
+EQ_INPUTS = $(EQ_REFERENCE_DIR)/inputs.sha256 $(SYNTH_DIR)/inputs.sha256 tools/eqcheck/rmc.yaml tools/eqcheck/rmc_layout.yaml \
+    tools/eqcheck/drop_ports.tcl
 
-eq-synth: $(BUILD)/eq/synth/passed
+eq-synth: $(BUILD)/eq/synth/passed $(BUILD)/eq/gates-edit/passed
 
 eq-%: $(BUILD)/eq/%/passed ;
 
@@ -99,30 +107,34 @@ $(BUILD)/eq/%/passed: $(BUILD)/eq/%/inputs.sha256
 	cp $(EQ_REFERENCE_DIR)/rmc.v.boxes $$work/in/reference.v.boxes && \
 	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST_$*) $$work/in/netlist.v rmc scan_out && \
 	{ cp -rl $(EQ_HINTS) $$work/in/stages 2>/dev/null || cp -r $(EQ_HINTS) $$work/in/stages; } && \
-	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/rmc.yaml > $$work/job.yaml && \
+	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" $(or $(EQ_JOB_$*),tools/eqcheck/rmc.yaml) > $$work/job.yaml && \
 	cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -h "Verdict" $$work/eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/eqcheck.out"; exit 1; fi
 	grep -h "Verdict" $(@D)/eqcheck.out > $@
 
-# a layout netlist against the synthesized one, register by register
+# one netlist against another, register by register: make eq-gates-NAME
 # Scan stitching gives the reset synchronizer's first stage a reader on the
 # chain, which the control rule refuses although scan_en is held at 0, so that
 # rule is off here. The synthesized netlist itself is proved against the RTL by
 # eq-synth.
+EQ_GOLDEN_place = $(SYNTH_DIR)/rmc.v
+EQ_GOLDEN_edit = $(SYNTH_DIR)/rmc_unedited.v
+EQ_NETLIST_edit = $(SYNTH_DIR)/rmc.v
 EQ_GATES_INPUTS = $(SYNTH_DIR)/inputs.sha256 tools/eqcheck/gates.yaml tools/eqcheck/drop_ports.tcl
 
 .PRECIOUS: $(BUILD)/eq/gates-%/inputs.sha256
-.PHONY: eq-gates-place
+.PHONY: eq-gates-place eq-gates-edit
 eq-gates-place: $(BUILD)/eq/gates-place/passed
+eq-gates-edit: $(BUILD)/eq/gates-edit/passed
 
-$(BUILD)/eq/gates-%/inputs.sha256: $$(EQ_NETLIST_$$*) $(SYNTH_DIR)/rmc.v FORCE
-	$(call content_stamp,$(EQ_NETLIST_$*) $(SYNTH_DIR)/rmc.v $(EQ_GATES_INPUTS),$(shell eqcheck --version))
+$(BUILD)/eq/gates-%/inputs.sha256: $$(EQ_NETLIST_$$*) $$(EQ_GOLDEN_$$*) FORCE
+	$(call content_stamp,$(EQ_NETLIST_$*) $(EQ_GOLDEN_$*) $(EQ_GATES_INPUTS),$(shell eqcheck --version))
 
 $(BUILD)/eq/gates-%/passed: $(BUILD)/eq/gates-%/inputs.sha256
 	rm -f $@ $(@D)/eqcheck.out $(@D)/report.json
 	work=$$(realpath $(@D)) && rm -rf $$work/in && mkdir -p $$work/in && \
-	tclsh tools/eqcheck/drop_ports.tcl $(SYNTH_DIR)/rmc.v $$work/in/golden.v rmc scan_out && \
+	tclsh tools/eqcheck/drop_ports.tcl $(EQ_GOLDEN_$*) $$work/in/golden.v rmc scan_out && \
 	tclsh tools/eqcheck/drop_ports.tcl $(EQ_NETLIST_$*) $$work/in/netlist.v rmc scan_out && \
 	sed -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck/gates.yaml > $$work/job.yaml && \
 	cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1; \
