@@ -142,6 +142,23 @@ $(BUILD)/eq/gates-%/passed: $(BUILD)/eq/gates-%/inputs.sha256
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status, see $(@D)/eqcheck.out"; exit 1; fi
 	grep -h "Verdict" $(@D)/eqcheck.out > $@
 
+# the edit proof on a netlist with one clock gate's test enable moved to rst_n,
+# which must end as not equivalent
+EQ_NETLIST_bad-edit = $(BUILD)/eq/bad-edit.v
+EQ_GOLDEN_bad-edit = $(SYNTH_DIR)/rmc_unedited.v
+
+$(BUILD)/eq/bad-edit.v: $(SYNTH_DIR)/rmc.v tests/cases/bad_edit/netlist.sed
+	mkdir -p $(@D)
+	sed -f tests/cases/bad_edit/netlist.sed $< > $@
+	grep -q 'SE(rst_n)' $@
+
+.PHONY: eq-gates-edit-bad-input
+eq-gates-edit-bad-input: $(BUILD)/eq/bad-edit.v $(BUILD)/eq/gates-bad-edit/inputs.sha256
+	@rm -f $(BUILD)/eq/gates-bad-edit/passed
+	@if $(MAKE) --no-print-directory $(BUILD)/eq/gates-bad-edit/passed; then \
+	  echo "the edit proof passed a netlist with a test enable on rst_n"; exit 1; fi
+	grep -h "Verdict: NOT-EQUIVALENT" $(BUILD)/eq/gates-bad-edit/eqcheck.out
+
 # four-state simulation: no control output unknown after reset
 ASAP7_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_DIR = $(BUILD)/xcheck

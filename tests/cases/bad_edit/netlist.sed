@@ -1,0 +1,1 @@
+0,/\.SE(scan_en)/s//.SE(rst_n)/
