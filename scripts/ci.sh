@@ -60,7 +60,11 @@ step place make place
 step place-logs python3 tools/check_stage_logs.py "$pnr/logs"
 step place-logs-bad-input bash -c 'python3 tools/check_stage_logs.py tests/cases/bad_stage_logs; test $? -eq 1'
 
-# the placed netlist against the synthesized one, register by register
+# the synthesized netlist against the RTL, its test enable edit gate to gate, the same edit
+# proof on a netlist with one test enable moved, and the placed netlist against the
+# synthesized one, register by register
+step equivalence-rtl make eq-synth
+step equivalence-edit-bad-input make eq-gates-edit-bad-input
 step equivalence make eq-gates-place
 
 # constraints and taps of the placed design at every corner
