@@ -55,14 +55,14 @@
    "+test=remap",
    "+test=ordering",
    "+test=config",
-   "+test=ecc",
+   "+test=ecc,second_lookup_error",
    "+test=backpressure",
    "+test=reset",
    "+test=fulltable",
    "+test=evict_race",
    "+test=superseded_forward",
    "+test=waiting_request",
-   "+test=update_order"
+   "+test=update_order,victim_order"
   ]
  },
  "spec": "doc/interface.rst",

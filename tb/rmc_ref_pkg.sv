@@ -464,4 +464,83 @@ package rmc_ref_pkg;
     endfunction
   endclass
 
+  // Lines of the check-symbol cache while no line is pinned, so for accesses made one at a
+  // time. A miss takes a free line first, then a clean one, then a dirty one. The lowest and
+  // the highest index of the class are taken in turn, one turn for every allocation, lowest
+  // first after reset.
+  class cache_model;
+    localparam int LINES = 32;
+
+    bit used[LINES];
+    bit dirty[LINES];
+    logic [31:0] spare_of[LINES];
+    bit high_turn;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int line = 0; line < LINES; line++) begin
+        used[line] = 0;
+        dirty[line] = 0;
+        spare_of[line] = '0;
+      end
+      high_turn = 0;
+    endfunction
+
+    function int find(logic [31:0] spare);
+      for (int line = 0; line < LINES; line++)
+        if (used[line] && spare_of[line] == spare)
+          return line;
+      return -1;
+    endfunction
+
+    function bit in_class(int line, int kind);
+      case (kind)
+        0: return !used[line];
+        1: return used[line] && !dirty[line];
+        default: return used[line] && dirty[line];
+      endcase
+    endfunction
+
+    function int victim();
+      for (int kind = 0; kind < 3; kind++) begin
+        int low;
+        int high;
+        low = -1;
+        high = -1;
+        for (int line = 0; line < LINES; line++) begin
+          if (in_class(line, kind)) begin
+            if (low < 0)
+              low = line;
+            high = line;
+          end
+        end
+        if (low >= 0)
+          return high_turn ? high : low;
+      end
+      return -1;
+    endfunction
+
+    // a probe by a read or a slice update; on a miss, evicted is the spare line written back
+    function int probe(logic [31:0] spare, output bit miss, output bit write_back, output logic [31:0] evicted);
+      int line;
+      line = find(spare);
+      miss = line < 0;
+      write_back = 0;
+      evicted = '0;
+      if (miss) begin
+        line = victim();
+        write_back = used[line] && dirty[line];
+        evicted = spare_of[line];
+        used[line] = 1;
+        dirty[line] = 0;
+        spare_of[line] = spare;
+        high_turn = !high_turn;
+      end
+      return line;
+    endfunction
+  endclass
+
 endpackage

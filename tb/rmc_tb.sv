@@ -174,6 +174,7 @@ module rmc_tb;
   int next_read_id = 1;
   int live_reads = 0;
   bit read_answered[int];
+  int replays_of_read[int];
   longint read_answer_edge[int];
   longint read_command_edge[int];
   int read_id_of_label[int];
@@ -233,6 +234,7 @@ module rmc_tb;
   logic [31:0] spare_write_log[$];
   longint spare_write_edges[$];
   logic [31:0] spare_read_log[$];
+  logic [4:0] spare_read_lines[$];
   longint spare_read_edges[$];
   longint last_spare_edge = 0;
 
@@ -817,6 +819,7 @@ module rmc_tb;
           fail($sformatf("spare read of %h, which no table entry points to", addr));
         fill_busy[tag[4:0]] = 1;
         spare_read_log.push_back(addr);
+        spare_read_lines.push_back(tag[4:0]);
         spare_read_edges.push_back(e);
         last_spare_edge = e;
         cache_line_spare[tag[4:0]] = addr;
@@ -926,6 +929,7 @@ module rmc_tb;
     if (tag_status[tag][1])
       count_uncorrectable_responses++;
     read_answered[tag_read_id[tag]] = 1;
+    replays_of_read[tag_read_id[tag]] = tag_replays[tag];
     if (released_early.exists(tag_read_id[tag]))
       released_early.delete(tag_read_id[tag]);
     read_answer_edge[tag_read_id[tag]] = e;
@@ -3005,8 +3009,218 @@ module rmc_tb;
     readback(addrs);
   endtask
 
+  // A one-bit error met only by the second of two write lookups that run in one cycle. Reads
+  // whose four ways are all candidates hold both lookups back, and once the reads stop the
+  // older one, on a clean way, runs first and the younger one, on the way with the error,
+  // runs beside it. The corrected entry must still send the younger write's slice to its
+  // own spare line, which the read back checks.
+  task automatic test_second_lookup_error();
+    localparam logic [7:0] BUSY_SET = 8'd200;
+    logic [31:0] addrs[$];
+    int remapped_before;
+    remapped_before = count_remapped_responses;
+    read_delay_min = 10;
+    read_delay_max = 10;
+    spare_delay_min = 14;
+    spare_delay_max = 14;
+
+    load_bases();
+    for (int way = 0; way < 4; way++)
+      void'(send_packet(entry_packet(BUSY_SET, 2'(way), tag_with_hash(16000 + way, 2'd3), 10'h3ff, 1)));
+
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [17:0] clean_tag;
+      logic [17:0] error_tag;
+      logic [7:0] clean_set;
+      logic [7:0] error_set;
+      logic [31:0] clean_addr;
+      logic [31:0] error_addr;
+      clean_set = 8'(201 + 2 * trial);
+      error_set = 8'(202 + 2 * trial);
+      clean_tag = tag_with_hash(16100 + trial, 2'(trial));
+      error_tag = tag_with_hash(16200 + trial, 2'(trial + 1));
+      clean_addr = line_of(clean_tag, clean_set, 9 * trial % 64);
+      error_addr = line_of(error_tag, error_set, (9 * trial + 5) % 64);
+      void'(send_packet(entry_packet(clean_set, 2'(trial), clean_tag, {2'd1, 8'(16 + trial)}, 1)));
+      void'(send_packet(entry_packet(error_set, 2'(trial + 1), error_tag, {2'd1, 8'(32 + trial)}, 1, 1,
+                                     data_position(4 * trial % 29))));
+      wait_quiet();
+
+      void'(send(1, line_of(tag_with_hash(16300, 2'd3), BUSY_SET, trial), 1, clean_addr));
+      void'(send(1, line_of(tag_with_hash(16301, 2'd3), BUSY_SET, trial), 1, error_addr));
+      for (int n = 2; n < 8; n++)
+        void'(send_read(line_of(tag_with_hash(16300 + n, 2'd3), BUSY_SET, trial)));
+      wait_settled();
+
+      void'(send_read(error_addr));
+      void'(send_read(clean_addr));
+      wait_quiet();
+    end
+
+    written_lines(addrs);
+    readback(addrs);
+    require(count_remapped_responses - remapped_before >= 32,
+            $sformatf("%0d remapped responses, expected at least 32", count_remapped_responses - remapped_before));
+  endtask
+
+  // Victim choice, one access at a time, against the cache model. A miss sends one spare read
+  // for the line that the model chooses and replays its read, since the fill takes longer than
+  // the read. A hit sends none and is answered at its first return.
+  logic [17:0] victim_tag[6];
+  logic [7:0] victim_set[6];
+  cache_model cache;
+
+  task automatic victim_access(bit write, int group, int line_in_group);
+    logic [31:0] spare;
+    logic [31:0] addr;
+    logic [31:0] evicted;
+    bit miss;
+    bit write_back;
+    int line;
+    int label;
+    string kind;
+    kind = "read";
+    if (write)
+      kind = "write";
+    spare = SPARE_BASE + 320 + group;
+    addr = line_of(victim_tag[group / 8], victim_set[group / 8], (group % 8) * 8 + line_in_group);
+    line = cache.probe(spare, miss, write_back, evicted);
+    spare_read_log.delete();
+    spare_read_lines.delete();
+    spare_write_log.delete();
+    label = write ? send_write(addr) : send_read(addr);
+    wait_settled();
+
+    if (miss)
+      require(spare_read_log.size() == 1 && spare_read_log[0] == spare && spare_read_lines[0] == line,
+              $sformatf("%s of group %0d: expected one spare read of %h into line %0d, saw %0d (first %h line %0d)",
+                        kind, group, spare, line, spare_read_log.size(),
+                        spare_read_log.size() > 0 ? spare_read_log[0] : '0,
+                        spare_read_lines.size() > 0 ? spare_read_lines[0] : '0));
+    else
+      require(spare_read_log.size() == 0,
+              $sformatf("%s of group %0d hits line %0d, but %0d spare reads were sent", kind, group, line,
+                        spare_read_log.size()));
+    if (write_back)
+      require(spare_write_log.size() == 1 && spare_write_log[0] == evicted,
+              $sformatf("group %0d took dirty line %0d: expected the write-back of %h, saw %0d spare writes", group,
+                        line, evicted, spare_write_log.size()));
+    else
+      require(spare_write_log.size() == 0,
+              $sformatf("group %0d took line %0d, which was not dirty, and %0d spare writes were sent", group, line,
+                        spare_write_log.size()));
+    if (write)
+      cache.dirty[line] = 1;
+    else begin
+      int id;
+      id = read_id_of_label[label];
+      if (!replays_of_read.exists(id))
+        fail($sformatf("read of group %0d was not answered", group));
+      else if (miss)
+        require(replays_of_read[id] > 0, $sformatf("read of group %0d missed into line %0d but was not replayed", group, line));
+      else
+        require(replays_of_read[id] == 0, $sformatf("read of group %0d hit line %0d but was replayed %0d times", group, line,
+                                                    replays_of_read[id]));
+    end
+  endtask
+
+  task automatic test_victim_order();
+    logic [31:0] addrs[$];
+    int hits[$];
+    read_delay_min = 8;
+    read_delay_max = 8;
+    spare_delay_min = 40;
+    spare_delay_max = 40;
+    replay_delay_min = 6;
+    replay_delay_max = 6;
+    cache = new();
+
+    load_bases();
+    for (int i = 0; i < 6; i++) begin
+      victim_set[i] = 8'(7 + 43 * i);
+      victim_tag[i] = tag_with_hash(17000 + i, 2'(i));
+      void'(send_packet(entry_packet(victim_set[i], 2'(i % 4), victim_tag[i], {2'd0, 8'(40 + i)}, 1)));
+    end
+    wait_quiet();
+
+    // free lines from both ends, then hits
+    for (int group = 0; group < 32; group++)
+      victim_access(0, group, group % 8);
+    hits = '{0, 31, 16, 15};
+    foreach (hits[i])
+      victim_access(0, hits[i], 1);
+
+    // clean victims, and dirty lines passed over
+    victim_access(0, 32, 2);
+    victim_access(0, 0, 3);
+    victim_access(1, 2, 4);
+    victim_access(1, 3, 4);
+    for (int group = 33; group < 37; group++)
+      victim_access(0, group, 5);
+
+    // every line dirty, then dirty victims from both ends
+    for (int line = 0; line < 32; line++)
+      victim_access(1, int'(cache.spare_of[line] - SPARE_BASE - 320), 6);
+    for (int group = 37; group < 41; group++) begin
+      victim_access(0, group, 7);
+      victim_access(1, group, 0);
+    end
+
+    written_lines(addrs);
+    readback(addrs);
+  endtask
+
+  // knobs back to their defaults before the next test of a run
+  function automatic void restore_defaults();
+    request_gap_percent = 0;
+    read_delay_min = 12;
+    read_delay_max = 12;
+    spare_delay_min = 12;
+    spare_delay_max = 12;
+    replay_delay_min = 6;
+    replay_delay_max = 6;
+    slow_read_delay.delete();
+    beat_read_delay.delete();
+    read_age_limit = 5000;
+    command_ready_percent = 100;
+    response_ready_percent = 100;
+    replay_ready_percent = 100;
+    return_gap_percent = 0;
+    stale_hold_until = 0;
+    idle_low_until = 0;
+    command_stall_period = 0;
+    command_stall_length = 0;
+    response_stall_period = 0;
+    response_stall_length = 0;
+    strict = 1;
+    forward_window = 1024;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "remap": test_remap();
+      "ordering": test_ordering();
+      "config": test_config();
+      "ecc": test_ecc();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "fulltable": test_fulltable();
+      "evict_race": test_evict_race();
+      "superseded_forward": test_superseded_forward();
+      "waiting_request": test_waiting_request();
+      "update_order": test_update_order();
+      "second_lookup_error": test_second_lookup_error();
+      "victim_order": test_victim_order();
+      default:
+        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     longint unsigned seed;
+    string names[$];
+    int start;
     dram = new();
     model = new();
     shown_return = null;
@@ -3027,22 +3241,26 @@ module rmc_tb;
     #(reset_ps * 1ps);
     rst_n = 1'b1;
     wait_ready();
-    case (test_name)
-      "workload": test_workload();
-      "remap": test_remap();
-      "ordering": test_ordering();
-      "config": test_config();
-      "ecc": test_ecc();
-      "backpressure": test_backpressure();
-      "reset": test_reset();
-      "fulltable": test_fulltable();
-      "evict_race": test_evict_race();
-      "superseded_forward": test_superseded_forward();
-      "waiting_request": test_waiting_request();
-      "update_order": test_update_order();
-      default:
-        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +test=a,b runs the tests in turn, with a reset of the block between them
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        wait_quiet();
+        check_dram();
+        restore_defaults();
+        pulse_reset(4);
+        wait_ready();
+      end
+      note($sformatf("test %s", names[i]));
+      run_test(names[i]);
+    end
     end_checks();
   end
 
