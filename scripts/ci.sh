@@ -55,6 +55,13 @@ collect() {
 background function signoff run signoff/rmc.toml -j 6 --only lock,design,bench,coverage,mutants \
   --out "$out/signoff-function"
 
+# the two mutants that the bench cannot catch, proved to change no transfer, and each proof
+# seen to fail on a mutation that does
+background formal-skid tests/formal/prove.sh skid "$out/formal/skid"
+step formal-victim tests/formal/prove.sh victim "$out/formal/victim"
+step formal-victim-bad-input bash -c "{ tests/formal/prove.sh victim $out/formal/victim-bad \
+  tests/cases/formal/victim_turn_high.sed; test \$? -eq 1; } && grep -q 'counterexample trace \[basecase\]' $out/formal/victim-bad/victim.log"
+
 # layout flow through placement, with its own checks on constraints, macros and supplies
 step place make place
 step place-logs python3 tools/check_stage_logs.py "$pnr/logs"
@@ -79,6 +86,9 @@ step floorplan-bad-input bash -c "sed -f tests/cases/bad_floorplan/placed.sed $p
 step vt-share-bad-input bash -c "{ python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $out/vt_share_over.txt; \
   test \$? -eq 1; } && grep 'SLVT share 66.67% is above 35.0%' $out/vt_share_over.txt"
 
+step formal-skid-bad-input bash -c "{ tests/formal/prove.sh skid $out/formal/skid-bad \
+  tests/cases/formal/skid_not_equivalent.sed; test \$? -eq 1; } && grep -q 'counterexample trace \[basecase\]' $out/formal/skid-bad/skid.log"
+collect formal-skid
 collect function
 
 echo "ci:$failed_steps"
