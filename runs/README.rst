@@ -132,6 +132,56 @@ Synthesis and simulation runs have no layout figures.
      - 0
      - 25,183 um² (18,243 cells, 6,940 macros)
      - r5t
+   * - r6a
+     - b00ca35 (branch trial/r6a-macro-m5)
+     - GDS, trial of M5 straps over the macros every 2.16 um
+     - +52.0 ps
+     - 0
+     - +11.2 ps
+     - 11 tracks
+     - 0
+     - 25,033 um² (18,093 cells, 6,940 macros)
+     - r6
+   * - r6b
+     - 9caebb0 (branch trial/r6b-m8-pairs)
+     - GDS, trial of M8 pairs every 12.96 um
+     - +39.5 ps
+     - 0
+     - +12.1 ps
+     - 9 tracks
+     - 0
+     - 25,205 um² (18,265 cells, 6,940 macros)
+     - r6
+   * - eco-s4
+     - b676765
+     - ECO stage on a copy of r4: nothing to repair, final DEF unchanged
+     - +17.9 ps
+     - 0
+     - +9.9 ps
+     - as r4
+     - 0
+     - as r4
+     - eco-trial
+   * - eco-t1
+     - b676765
+     - ECO stage on r4 with 58 ps of setup uncertainty (trial)
+     - +5.2 ps
+     - 0
+     - +9.9 ps
+     - as r4
+     - 0
+     - 43 cells resized
+     - eco-trial
+   * - eco-t2
+     - b676765
+     - ECO stage on r4 with 18 ps of hold uncertainty (trial)
+     - +17.8 ps
+     - 0
+     - +5.0 ps
+     - as r4
+     - 0
+     - 2,270 buffers added
+     - eco-trial
 
 Sign-off runs
 -------------
@@ -172,6 +222,12 @@ Sign-off runs
      - 223ab89
      - frozen, rebuilt, levels, faults
      - nothing to judge in this configuration (N/A)
+   * - r6a-ir, r6b-ir
+     - r6a, r6b
+     - b00ca35, 9caebb0
+     - power, ir
+     - r6a passed, drop 2.65% and 2.19%; r6b failed, drop 3.49% on VDD and 2.68% on VSS
+       (record r6)
    * - ci, early
      - CI placement
      - 1002f18
