@@ -1,0 +1,2 @@
+# laypnr annotates extracted parasitics for timing only when asked
+set extract_options {-for_timing}
