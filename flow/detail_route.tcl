@@ -28,7 +28,7 @@ set violations [detailed_route_num_drvs]
 write_db $::env(PNR_OUT).odb
 write_def $::env(PNR_OUT).def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 source $flow_dir/report_timing.tcl
 source $flow_dir/report_clock.tcl
 set report [open $::env(PNR_REPORTS)/${stage}_route.rpt w]

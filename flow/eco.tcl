@@ -51,7 +51,7 @@ proc net_pins {block} {
 # Timing is read on the routed wires. Nets that the repair changes are then
 # estimated from their global routes.
 estimate_parasitics -global_routing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 set before [timing_state]
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end \
   > $::env(PNR_REPORTS)/${stage}_before.rpt
@@ -155,7 +155,7 @@ if {[file exists $hook]} {
 write_db $::env(PNR_OUT).odb
 write_def $::env(PNR_OUT).def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 set after [timing_state]
 source $flow_dir/report_timing.tcl
 source $flow_dir/report_clock.tcl

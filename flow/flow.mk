@@ -31,7 +31,8 @@ define pnr_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-PNR_COMMON = flow/settings/common.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(PNR_SDC)
+PNR_COMMON = flow/settings/common.tcl flow/read_libraries.tcl flow/read_constraints.tcl $(PNR_SDC) \
+  $(wildcard $(PNR_HOOK_DIR)/pnr_options.tcl)
 
 # the warnings of read_sdc for a name that matches nothing
 UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\] .*(not found|does nothing|no valid objects)

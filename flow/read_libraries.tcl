@@ -9,3 +9,10 @@ foreach lib [corner_libs SS] {
 foreach lib [corner_libs FF] {
   read_liberty -corner fast $lib
 }
+
+# options of the layout tool's own, kept with its files
+set extract_options {}
+set hook [file join $::env(PNR_HOOK_DIR) pnr_options.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
