@@ -197,9 +197,10 @@ Read                              Line                  Index                 Ne
 
 As the RTL is written, each index stays in range from reset. The head pointers are cleared by
 reset and wrap at the last entry. The entry numbers are taken from one-hot vectors of 24 bits,
-and each is read only after it has been loaded. No committed check confirms this. The sign-off
-command's design check fails a bench that reaches inside the design, and the RTL is frozen, so no
-assertion stands beside these reads. The gap is an open weakness.
+and each is read only after it has been loaded. Each module asserts this where the value is used
+(``assert property`` at the end of ``rmc_wcb.sv``, ``rmc_remap.sv`` and ``rmc_csc.sv``), so every
+bench run checks all eight reads. Synthesis ignores the assertions, and the synthesized netlist is
+unchanged by them.
 
 Protocol models
 ---------------

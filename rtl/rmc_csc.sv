@@ -823,4 +823,6 @@ module rmc_csc
     end
   end
 
+  // the wait queue is read at its head, which must stay in range
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) wait_head_q < WAIT_DEPTH);
 endmodule

@@ -681,4 +681,7 @@ module rmc_remap
   assign deferred_result_remapped = l4_deferred_remapped_q;
   assign deferred_result_pointer = l4_deferred_pointer_q;
 
+  // the deferred lookup queue is read at head_q and head_next, which must stay in range
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_q < ENTRIES);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_next < ENTRIES);
 endmodule

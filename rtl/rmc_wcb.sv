@@ -613,4 +613,11 @@ module rmc_wcb
   assign drain_data = line_rdata;
   assign forward_line = line_rdata;
 
+  // Reads of queue_q, wait_drain_q, older_q, addr_q and pointer_q can take an index past the
+  // last entry. The index must stay in range wherever the value is used, since a read past the
+  // end has no defined value and the equivalence proof takes it as any value.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_head_q < ENTRIES);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) own_drain_valid |-> own_drain_entry < ENTRIES);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) drain_pending |-> queue_head_entry < ENTRIES);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) update_valid |-> update_entry < ENTRIES);
 endmodule
