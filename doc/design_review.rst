@@ -3,7 +3,8 @@ Design review
 
 Each row is a fault found in the plan, with the case that shows it, its severity, the fix now
 in the design or the reason for none, and the runs that cover it. R1 to R13 come from the review
-of the plan before design work, and C1 to C6 from the review of its revised form. Bench runs are
+of the plan before design work, C1 to C6 from the review of its revised form, and F1 to F4 from
+the findings on the first full pass of layout and sign-off. Bench runs are
 named as in the testbench, and the protocol models are described in Protocol models. Results of
 synthesis and layout are kept in the run records, which give each run's figures. A row marked
 open names what no run covers yet, and why.
@@ -212,3 +213,44 @@ open names what no run covers yet, and why.
        ``east_idle`` is high. The tag bit was removed, and bit 8 of the east tag is reserved.
      - Bench run ``reset`` (two resets 50 cycles apart, old returns delivered late). Message
        model (no return from before a reset is taken after the drain, one reset per run).
+   * - F1
+     - The gate netlist could not be proved against the RTL: six jobs of up to an hour ended
+       without an answer. The RTL reads past the end of eight arrays, the reference holds an
+       unknown for those reads, and the jobs asked the netlist to match every value of it.
+       The synthesis hints also described the netlist before the script moved the test
+       enables of the added clock gates to ``scan_en``.
+     - minor
+     - The proof takes the reference's unknowns as don't-care, proves the netlist as synthesis
+       wrote it with its hints, and proves the test enable edit gate to gate. The counterexample
+       on the register file's read enable and address was simulated on both sides: it holds an
+       index of 24 in an array of 24 entries, which no bench run reached. Each module asserts
+       that every such index stays in range where its read is used, so every bench run checks it.
+     - CI (``make eq-synth`` and its bad input), run eq-s4 (the synthesized, placed and final
+       netlists of r4 proved against the RTL in about two minutes each).
+   * - F2
+     - Two mutants of the sign-off draw survived every bench run: the victim-class term of the
+       check-symbol cache and the head-entry load of the east skid.
+     - minor
+     - Neither can change a transfer, and each is proved so. The class term differs only while
+       line 29 is the one free line, which k-induction shows is never reached from reset. The
+       skid mutant loads the empty head entry, and a miter of the skid against its mutated copy
+       shows every output equal and the data equal while ``out_valid`` is high. A directed test
+       checks the victim of every miss against a cache model.
+     - CI (``tests/formal/prove.sh`` for both, each also on a mutation that must fail), bench
+       run ``update_order,victim_order`` (run tb-s4-2).
+   * - F3
+     - Lines 625 to 628 of ``rtl/rmc_remap.sv`` were never run: a one-bit error found only by
+       the second of two deferred write lookups in one cycle.
+     - minor
+     - A directed test plants the error in the way that only the second lookup reads, with six
+       reads keeping every remap macro busy so that both lookups wait and then run together.
+     - Bench run ``ecc,second_lookup_error`` (run tb-s4-2, coverage 983 of 983 lines and 475
+       of 475 branches).
+   * - F4
+     - The outline was computed from the netlist area at each floorplan, so a later synthesis or
+       ECO could move it after it had been frozen.
+     - minor
+     - The floorplan settings hold the core at 173.880 x 260.820 um, and the floorplan check
+       holds the core and the die to these numbers.
+     - CI floorplan check and its bad input, and the whole sign-off run, whose layout equals r4
+       at every stage.
