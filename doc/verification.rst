@@ -200,7 +200,10 @@ reset and wrap at the last entry. The entry numbers are taken from one-hot vecto
 and each is read only after it has been loaded. Each module asserts this where the value is used
 (``assert property`` at the end of ``rmc_wcb.sv``, ``rmc_remap.sv`` and ``rmc_csc.sv``), so every
 bench run checks all eight reads. Synthesis ignores the assertions, and the synthesized netlist is
-unchanged by them.
+unchanged by them. Each module's assertions were seen to fail on a copy of the RTL with one
+reset value out of range (``queue_head_q`` at 24, the deferred lookup head at 24, ``wait_head_q``
+at 129): every one of the twelve bench runs stopped at the module's assertion (runs
+assert-bad-wcb, assert-bad-remap and assert-bad-csc, at commit 39e4e56).
 
 Protocol models
 ---------------
