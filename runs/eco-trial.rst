@@ -46,6 +46,10 @@ File               r4                  eco-s4
 r4's GDS was written with dates. The GDS of eco-s4 is the date-free file of record r4-rebuild.
 The stage took between 27 and 36 s, with a peak of 2.3 GB, and the finish 29 s.
 
+The whole flow with the stage in place was also run from synthesis at the default six threads
+(run gds-s4, commit 7812eb1, 8 min 57 s). Every stage's DEF equals r4's, the stage reported
+``needs nothing`` and routed no net, and the final DEF is again 929999849e6e1e87.
+
 Trial eco-t1, setup
 -------------------
 
