@@ -130,7 +130,7 @@ open names what no run covers yet, and why.
        all with free tracks, so this row stays open in the pending list. Trial r5t showed that
        the power via stacks of r4 take no M6 capacity from the global router, and that placement
        alone moves the count (9 edges there). Trials r6a and r6b, each with one grid pitch of r3,
-       left 11 and 9 edges at the same pin edge, so the cause is the column's pin access.
+       left 11 and 9 edges at the same edge, where wires crossing the column climb to M6.
    * - R11
      - The flops that the named structures need come to about 13,200, not 11,500.
      - minor

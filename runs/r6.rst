@@ -44,9 +44,12 @@ Neither trial clears the overflow. In all three layouts the edges lie at the sam
 west edge of the first register-file column, where its pins are (x = 58.1 to 59.9 um, the
 macro's edge being at 59.18 um), and along its east side (x = 65.5 to 67.8 um), each one track
 over the adjusted capacity and each with free tracks. The grid changes move the placement, and
-the count moves with it, from 9 to 16 edges, as in r5t. The cause is the pin access of the
-register-file column, not the grid. A layout that clears it has to give the column's pin edge
-more horizontal tracks, for example a wider pin strip or a lower layer adjustment at that edge.
+the count moves with it, from 9 to 16 edges, as in r5t. The grid is not the cause. Over a
+register file M2 and M4 are blocked, so a horizontal wire that crosses the column has to climb to
+M6 at its edge, and the edge gcells carry those climbs beside the wires into the pins. Of the 185
+nets through the 16 edges of r4, 33 reach a macro pin and the rest cross or pass the column. A
+layout that clears the overflow has to take crossings away from the column's edge (for example
+into the gaps between its bands, where M2 and M4 are free) or give M6 more capacity there.
 
 Neither trial was adopted. r6a meets the IR limit and has 34 ps more setup slack, but it keeps
 the overflow, which was the condition for a new layout of record. r4 stays the layout of record.
