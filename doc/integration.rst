@@ -6,8 +6,8 @@ of its twelve channels. The front end and correction engine connect on the west 
 channel's scheduler and PHY data path on the east edge. The ports, fields, ordering and reset
 behaviour are specified in Interface and behaviour, which is normative. These notes give what the
 block needs from its neighbours and from the top, and what the top can rely on. Figures name the
-run that gave them: layout run r4, its sign-off runs signoff-r4 (SO4) and signoff-r4-audit (SO4A),
-and the hand-off views written from r4 at commit 157385c (r4 views).
+run that gave them: layout run r4, its whole sign-off run signoff-r4-whole (SW, at commit
+c3aab48, SIGNOFF PASS), and the hand-off views written from r4 at commit 157385c (r4 views).
 
 Outline and pins
 ----------------
@@ -84,8 +84,8 @@ neighbouring port flops against that arrival.
 
 ======  ===============  ==================  ===============  ==========================
 Corner  Mean arrival,    Port-register skew  Mean arrival,    Clock tree path in the
-        SO4A             (limit 47.05 ps),   r4 views         Liberty, min to max,
-                         SO4A                                 r4 views
+        SW               (limit 47.05 ps),   r4 views         Liberty, min to max,
+                         SW                                   r4 views
 ======  ===============  ==================  ===============  ==========================
 SS      385.3 ps         17.7 ps             371.4 ps         342.7 to 410.5 ps
 TT      275.9 ps         12.6 ps             266.3 ps         244.7 to 291.0 ps
@@ -278,10 +278,10 @@ processor's grid above the bumps is not part of that figure.
 ================================  =========================================  =====
 Figure                            Value                                      Run
 ================================  =========================================  =====
-power on the workload, SS         148.6 mW, 110.5 mW of it in the macros     SO4
+power on the workload, SS         148.6 mW, 110.5 mW of it in the macros     SW
                                   (estimate)
-static drop, ``VDD``              1.63% (10.3 mV) (estimate)                  SO4
-static drop, ``VSS``              1.70% (10.7 mV) (estimate)                  SO4
+static drop, ``VDD``              1.63% (10.3 mV) (estimate)                  SW
+static drop, ``VSS``              1.70% (10.7 mV) (estimate)                  SW
 ================================  =========================================  =====
 
 Sign-off adds the specification's macro powers to the internal power that the macros' Liberty
@@ -321,7 +321,7 @@ Shift runs at 100 MHz, so one load of 1,476 bits takes about 15 us. In shift mod
 constraints hold ``scan_en`` at 1, which selects the scan input of every flop and opens every clock
 gate. They keep the functional uncertainties (28 ps setup, 8 ps hold), derates and port budgets,
 and time the scan ports at the west budget. Sign-off reads +465.9 ps of setup at SS and +10.8 ps of
-hold at FF in shift mode (SO4). ``rst_n`` must stay high during shift. Capture runs in functional
+hold at FF in shift mode (SW). ``rst_n`` must stay high during shift. Capture runs in functional
 mode with ``scan_en`` low.
 
 ``scan_en`` is held constant in each mode, so its change between shift and capture is not timed,

@@ -222,6 +222,11 @@ Sign-off runs
      - 223ab89
      - frozen, rebuilt, levels, faults
      - nothing to judge in this configuration (N/A)
+   * - signoff-r4-whole
+     - r4, rebuilt
+     - c3aab48
+     - all, recorded (``make signoff``, four cores)
+     - SIGNOFF PASS: 28 passed, none failed, in 4 h 26 min (record signoff-r4-whole)
    * - r6a-ir, r6b-ir
      - r6a, r6b
      - b00ca35, 9caebb0
@@ -235,4 +240,4 @@ Sign-off runs
      - all passed
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-r4. The runs signoff-r4-audit and signoff-r4-project were not recorded.
+signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.

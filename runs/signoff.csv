@@ -9,10 +9,15 @@ rmc,bench_write_gbps,68.01
 rmc,cell_area_um2,18430.7
 rmc,core_area_um2,45351.4
 rmc,die_area_um2,46485.1
+rmc,excepted_endpoints,4
+rmc,exceptions,4
 rmc,hold_slack_ns,0.010827
+rmc,max_delays_ns,0.941
 rmc,period_ns,0.941
 rmc,power_mw,148.551
 rmc,request_latency_spread_cycles,0
 rmc,return_latency_spread_cycles,0
 rmc,setup_slack_ns,0.024148
 rmc,synth_cells,94309
+rmc,timed_endpoints,100626
+rmc,wire_length_um,1.21951e+06
