@@ -37,6 +37,12 @@ PNR_COMMON = flow/settings/common.tcl flow/read_libraries.tcl flow/read_constrai
 # the warnings of read_sdc for a name that matches nothing
 UNMATCHED_CONSTRAINT = WARNING STA-[0-9]+\] .*(not found|does nothing|no valid objects)
 
+# What the routing and ECO stages leave is checked from their reports, and a
+# stage that leaves a router violation, or an ECO that leaves a miss, loses
+# its database.
+STAGE_CHECK_6_2_route = route $(PNR_REPORTS)/6_2_route_route.rpt
+STAGE_CHECK_6_3_eco = eco $(PNR_REPORTS)/6_3_eco_eco.rpt
+
 # stage name, script, database read, other inputs
 define pnr_stage
 $(PNR_DIR)/$(1).sha256: $(if $(3),$(PNR_DIR)/$(3).odb) flow/$(2).tcl $(PNR_COMMON) $(4) FORCE
@@ -53,6 +59,8 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sha256
 	@test -f $$@ || { echo "pnr: $(1) wrote no database"; exit 1; }
 	@! grep -E "$$(UNMATCHED_CONSTRAINT)" $(PNR_LOGS)/$(1).log \
 	  || { echo "pnr: $(1): a constraint names an object that the design lacks"; rm -f $$@; exit 1; }
+	$$(if $$(STAGE_CHECK_$(1)),@python3 scripts/check_stage_report.py $$(STAGE_CHECK_$(1)) \
+	  > $(PNR_LOGS)/$(1)_check.log || { cat $(PNR_LOGS)/$(1)_check.log; rm -f $$@ $(PNR_DIR)/$(1).def; exit 1; })
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb ;
 endef

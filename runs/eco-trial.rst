@@ -156,8 +156,37 @@ Not checked
 - The trial netlists were not proved equal to the synthesized netlist.
 - A detailed route after an ECO can stop on a pin without an access point, on a net that was
   not touched. Neither trial met that, and the stage has no cure for it.
-- The stage does not stop when its repair leaves a miss or the router leaves violations. Like
-  the routing stage, it writes them to its report.
+- Up to release 1.0 the stage did not stop when its repair left a miss or the router left
+  violations, and neither did the routing stage. Both now stop (trial eco-t3 below).
 - The layout tool's wiring check ran by hand here. The stage runs it only from a hook
   ``pnr_eco.tcl`` in the tool folder, which does not exist yet.
 - At the flow's default six threads, the stage was not run.
+
+Trial eco-t3, a miss that the repair cannot mend
+------------------------------------------------
+
+After release 1.0, ``scripts/check_stage_report.py`` reads the reports of the routing stage and
+of the ECO stage as each stage ends. Routing must leave no router violation, no antenna violation
+and no wiring fault. The ECO stage must also leave no negative setup or hold slack, no failing
+end and no slew, capacitance or fanout violation. A line that the script does not understand, or
+a figure missing from the report, fails it too. A stage that fails the check loses its database
+and DEF, so the next make runs it again. The check is part of the stage's make rule and not of
+its inputs, so no stage's hash changes and r4's stages are not redone.
+
+On r4's own reports, from the release run's rebuilt layout, the routing stage passes 3 of 3
+items and the ECO stage 10 of 10. The reports of trials eco-t1 and eco-t2 above fail one item
+each, since they were written before the wiring check's hook existed and lack its line.
+
+The trial copied the release run's routed layout and added to its constraints a limit that no
+repair can meet, 100 ps from any start point to one register's data pin::
+
+    set_max_delay 100 -to [get_pins {csc.write_back_addr_q[31]$_DFFE_PP_/D}]
+    make BUILD=build/eco-t3 NUM_CORES=4 PNR_SDC=build/eco-t3/synth/rmc_trial.sdc \
+        -o build/eco-t3/pnr/6_2_route.odb eco
+
+The stage read -823.1 ps on that one end, found no repair and routed no net. Its check passed 8
+of 10 items and failed on ``setup wns after -823.1`` and ``setup ends after 1``. Make stopped with
+an error after 44 s, and the stage's database and DEF were gone. CI runs the check once more on a
+committed ECO report with a hold miss and router violations, and on a routing report with a line
+that it does not understand (``tests/cases/bad_stage_report``); both must fail.
+

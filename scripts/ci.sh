@@ -83,6 +83,11 @@ step floorplan-bad-input bash -c "sed -f tests/cases/bad_floorplan/placed.sed $p
   { python3 scripts/check_floorplan.py --floorplan $pnr/1_floorplan.def --placed $out/bad_place.def \
   --chains $pnr/reports/scan_chains.rpt > $out/bad_place.txt; test \$? -eq 1; } && \
   grep 'MISS  macro orientation: remap.way\[1\]' $out/bad_place.txt && grep 'MISS  pin layers: west' $out/bad_place.txt"
+step stage-report-bad-input bash -c "{ python3 scripts/check_stage_report.py eco tests/cases/bad_stage_report/eco.rpt \
+  > $out/bad_eco.txt; test \$? -eq 1; } && grep 'MISS  eco: hold wns after -0.4' $out/bad_eco.txt && \
+  grep 'MISS  eco: router violations 3' $out/bad_eco.txt && \
+  { python3 scripts/check_stage_report.py route tests/cases/bad_stage_report/route.rpt > $out/bad_route.txt; \
+  test \$? -eq 1; } && grep 'MISS  route: line 3: not understood' $out/bad_route.txt"
 step vt-share-bad-input bash -c "{ python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $out/vt_share_over.txt; \
   test \$? -eq 1; } && grep 'SLVT share 66.67% is above 35.0%' $out/vt_share_over.txt"
 
