@@ -347,20 +347,30 @@ File                   Content
 ``rmc.v``              the final netlist with the scan chains stitched, without fill and taps
 ``rmc.spef``           the parasitics of the final layout, which every timing view reads
 ``rmc.sdc``            the functional-mode constraints, with every port delay as a number
+``rmc_shift.sdc``      the shift-mode constraints: ``scan_en`` held at 1, the clock at 10 ns, and
+                       every port delay as a number
 =====================  ==========================================================================
 
 The port delays of the SDC refer to the clock pin of one register, chosen with all three corners
 loaded as the register nearest the mean arrival. In the r4 views it is
 ``inflight.addr_q[1339]$_DFFE_PP_/CLK``, within 0.1 ps of the mean at each corner. The SDC sources
-no other file. Shift-mode constraints are not among the views and are described above.
+no other file. The shift-mode SDC is written the same way from the block's shift constraints,
+and refers to the same register. The timing models are of functional mode only: in shift mode
+the top times the scan ports against the shift-mode SDC, whose port delays give the scan ports
+the west budget.
 
 ``make check-views`` reads the views back in fresh sessions and fails on a missing or empty view,
 a warning, a port that the netlist, the LEF and the Liberty disagree on, a port delay that is not
 a number, or a port over its budget in the table of Port timing. It also fails where the early
 clock-to-output of an output does not fall from SS to TT to FF, which would show a fast view
 written with the slow corner's clock. On the r4 views all 2,903 timed ports pass at every corner.
-``make check-views-bad-input`` runs the same check on views with one setup arc made longer than
-its budget and passes only when the check fails on that arc.
+It reads the shift-mode SDC back as well, checks that each SDC holds ``scan_en`` at its mode's
+value, and times the netlist under the shift constraints at every corner, the scan ports against
+the west budget. On the r4 views (run views-shift) 2,935 timed ports pass in shift mode at every
+corner; the scan ports' worst hold slack is +22.2 ps at ``scan_in[15]`` and +37.2 ps at
+``scan_out[15]`` (FF), and their setup slack exceeds 9 ns. ``make check-views-bad-input`` runs
+the same check on views with one setup arc made longer than its budget, and on views whose
+shift-mode SDC holds ``scan_en`` at 0, and passes only when the check fails on each.
 
 What the figures rest on
 ------------------------

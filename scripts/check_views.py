@@ -117,7 +117,7 @@ def check_files(checker, views, names):
     return not missing
 
 
-def check_sdc(checker, path):
+def check_sdc(checker, path, label="sdc"):
     commands = joined_commands(path)
     sourced = [command for command in commands if command.split()[0] in ("source", "read_sdc", "load")]
     unresolved = []
@@ -131,8 +131,8 @@ def check_sdc(checker, path):
             delays += 1
             if not re.fullmatch(r"-?\d+(\.\d+)?", words[1]):
                 unresolved.append(command)
-    checker.expect(not sourced, "sdc sources nothing", "no file sourced" if not sourced else sourced[0])
-    checker.expect(delays and not unresolved, "sdc port delays",
+    checker.expect(not sourced, f"{label} sources nothing", "no file sourced" if not sourced else sourced[0])
+    checker.expect(delays and not unresolved, f"{label} port delays",
                    f"{delays} port delays given as numbers" if delays and not unresolved
                    else (unresolved[0] if unresolved else "no port delay"))
     clock = period = uncertainty = None
@@ -145,15 +145,26 @@ def check_sdc(checker, path):
             uncertainty = uncertainty or {}
             uncertainty[match.group(1)] = float(match.group(2))
     complete = period is not None and uncertainty is not None and len(uncertainty) == 2
-    checker.expect(complete, "sdc clock", f"{clock['name']} at port {clock['port']}, period {period:g} ps, uncertainty"
+    checker.expect(complete, f"{label} clock", f"{clock['name']} at port {clock['port']}, period {period:g} ps, uncertainty"
                    f" {uncertainty['setup']:g} ps setup and {uncertainty['hold']:g} ps hold" if complete
                    else "no clock period or uncertainty in the SDC")
     return clock, period, uncertainty
 
 
-def run_session(step, corner, views, work, command, extra):
-    out = os.path.join(work, f"{step}_{corner}.txt")
-    log = os.path.join(work, f"{step}_{corner}.log")
+def check_mode(checker, path, label, scan_enable):
+    """The case analysis on the scan enable that selects the mode."""
+    held = [command for command in joined_commands(path) if command.split()[0] == "set_case_analysis"
+            and re.search(r"\[get_ports \{?scan_en\}?\]", command)]
+    values = sorted({command.split()[1] for command in held})
+    checker.expect(values == [str(scan_enable)], f"{label} mode",
+                   f"scan_en held at {scan_enable}" if values == [str(scan_enable)]
+                   else f"scan_en held at {', '.join(values) or 'nothing'}, not {scan_enable}")
+
+
+def run_session(step, corner, views, work, command, extra, name=None):
+    name = name or f"{step}_{corner}"
+    out = os.path.join(work, f"{name}.txt")
+    log = os.path.join(work, f"{name}.log")
     if os.path.exists(out):
         os.remove(out)
     environment = dict(os.environ, CHECK_STEP=step, CHECK_CORNER=corner, CHECK_VIEWS=views, CHECK_OUT=out, **extra)
@@ -303,6 +314,11 @@ def main():
     if not check_files(checker, views, args.files.split()):
         return report(checker)
     clock, period, uncertainty = check_sdc(checker, os.path.join(views, f"{DESIGN}.sdc"))
+    check_mode(checker, os.path.join(views, f"{DESIGN}.sdc"), "sdc", 0)
+    shift_sdc = f"{DESIGN}_shift.sdc"
+    if shift_sdc in args.files.split():
+        check_sdc(checker, os.path.join(views, shift_sdc), "shift sdc")
+        check_mode(checker, os.path.join(views, shift_sdc), "shift sdc", 1)
     if checker.misses:
         return report(checker)
 
@@ -338,6 +354,18 @@ def main():
         slacks = {record[1]: (slack_value(record[2]), slack_value(record[3])) for record in records
                   if record[0] == "slack"}
         judge_slacks(checker, "block constraints", corner, slacks, netlist, budgets)
+
+        # the netlist and parasitics under the constraints of mode shift
+        if shift_sdc in args.files.split():
+            status, warnings, records, log = run_session("netlist", corner, views, args.work, args.run,
+                                                         {"CHECK_CLOCK": clock["name"], "CHECK_SDC": shift_sdc},
+                                                         name=f"shift_{corner}")
+            # The scan ports have no row of their own in the budgets, and the
+            # block's shift constraints give them the west budget as numbers.
+            if session_ok(checker, f"read-back shift {corner}", status, warnings, records, log):
+                judge_slacks(checker, "shift constraints", corner,
+                             {record[1]: (slack_value(record[2]), slack_value(record[3])) for record in records
+                              if record[0] == "slack"}, netlist, budgets + [{"pattern": "scan_*"}])
 
         wrapper = os.path.join(args.work, f"{WRAPPER_TOP}.v")
         write_wrapper(wrapper, [(name, direction) for name, direction in netlist.items() if direction])

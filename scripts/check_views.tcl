@@ -4,6 +4,8 @@ set_thread_count $thread_count
 set views $::env(CHECK_VIEWS)
 set corner [string toupper $::env(CHECK_CORNER)]
 set model_lib $views/${design_name}_[string tolower $corner].lib
+# the constraints of mode func, or those named for another mode
+set sdc $views/[expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$design_name.sdc"}]
 set out [open $::env(CHECK_OUT) w]
 
 proc number {value} {
@@ -31,7 +33,7 @@ if {$::env(CHECK_STEP) eq "netlist"} {
   read_verilog $views/$design_name.v
   link_design $design_name
   read_spef $views/$design_name.spef
-  read_sdc $views/$design_name.sdc
+  read_sdc $sdc
 
   # ports of the three views
   foreach port [get_ports *] {
@@ -62,7 +64,7 @@ if {$::env(CHECK_STEP) eq "netlist"} {
   if {$count} {
     puts $out "mean_arrival [number [expr {$sum / $count}]]"
   }
-  set sdc_file [open $views/$design_name.sdc]
+  set sdc_file [open $sdc]
   set sdc_text [read $sdc_file]
   close $sdc_file
   set reference_pins [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text]]
