@@ -182,6 +182,27 @@ Synthesis and simulation runs have no layout figures.
      - 0
      - 2,270 buffers added
      - eco-trial
+   * - eco-t3
+     - 9ce8111
+     - ECO stage on r4 with a 100 ps limit to one register (trial): the stage stopped and lost its
+       database
+     - -823.1 ps
+     - -823.1 ps
+     - +9.9 ps
+     - as r4
+     - not routed
+     - as r4
+     - eco-trial
+   * - views-shift
+     - 1c9b88c
+     - views check on r4's views with the shift-mode SDC: 33 of 33 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-shift
 
 Sign-off runs
 -------------

@@ -20,7 +20,7 @@ of functional mode.
 Run
 ---
 
-A clean clone at the commit that adds the view, with its build folder a copy of the release
+A clone of the repository with the files of commit 1c9b88c, its build folder a copy of the release
 run's layout and views, so that make redid no stage of the layout and no functional view::
 
     make check-views check-views-bad-input
