@@ -158,9 +158,12 @@ Not checked
   not touched. Neither trial met that, and the stage has no cure for it.
 - Up to release 1.0 the stage did not stop when its repair left a miss or the router left
   violations, and neither did the routing stage. Both now stop (trial eco-t3 below).
-- The layout tool's wiring check ran by hand here. The stage runs it only from a hook
-  ``pnr_eco.tcl`` in the tool folder, which does not exist yet.
-- At the flow's default six threads, the stage was not run.
+- The layout tool's wiring check ran by hand in trials eco-t1 and eco-t2. The stage has since
+  run it from the hook ``pnr_eco.tcl`` in the tool folder, which reports 0 wiring faults on r4 in
+  the release run.
+- The repairs of trials eco-t1 and eco-t2 ran at four threads only. At the flow's default six
+  threads the stage has run only on r4, where it needed nothing (run gds-s4 and the release
+  run).
 
 Trial eco-t3, a miss that the repair cannot mend
 ------------------------------------------------
