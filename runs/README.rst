@@ -193,6 +193,36 @@ Synthesis and simulation runs have no layout figures.
      - not routed
      - as r4
      - eco-trial
+   * - r7h
+     - 5f44a79
+     - trial: hold margins 6 ps at every stage, to GDS
+     - +29.3 ps
+     - 0
+     - +8.8 ps
+     - 12 tracks
+     - 0
+     - 25,189 um² (18,249 cells, 6,940 macros)
+     - r7-hold
+   * - r7g
+     - 5f44a79
+     - trial: no hold repair after the tree, to detailed route
+     - +32.5 ps
+     - 0
+     - +8.3 ps
+     - 14 tracks
+     - 0
+     - 25,349 um² (18,409 cells, 6,940 macros)
+     - r7-hold
+   * - r7d
+     - 5f44a79
+     - trial: the kit's delay cells free for hold repair, to GDS
+     - +23.4 ps
+     - 0
+     - +11.3 ps
+     - 11 tracks
+     - 0
+     - 24,884 um² (17,944 cells, 6,940 macros)
+     - r7-hold
    * - views-shift
      - 1c9b88c
      - views check on r4's views with the shift-mode SDC: 33 of 33 passed
