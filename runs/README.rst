@@ -278,6 +278,11 @@ Sign-off runs
      - c3aab48
      - all, recorded (``make signoff``, four cores)
      - SIGNOFF PASS: 28 passed, none failed, in 4 h 26 min (record signoff-r4-whole)
+   * - signoff-release-1.0 (SR)
+     - r4, rebuilt
+     - d31eab0
+     - all, compared with ``signoff.csv`` (``make signoff``, four cores)
+     - SIGNOFF PASS: 29 passed, record among them, none failed (record signoff-release-1.0)
    * - r6a-ir, r6b-ir
      - r6a, r6b
      - b00ca35, 9caebb0
