@@ -175,7 +175,7 @@ xcheck:
 # The kit ships behavioural models of its RVT cells only, so the LVT and SLVT
 # names are mapped onto them in a run-time copy under the build folder.
 SCAN_NETLIST ?= $(BUILD)/pnr/6_final.v
-SCAN_CHAIN_REPORT ?= $(BUILD)/pnr/reports/scan_chains.rpt
+SCAN_CHAIN_REPORT ?= $(BUILD)/pnr/reports/scan_chains_cts.rpt
 SCAN_DIR = $(BUILD)/scan
 ASAP7_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
