@@ -18,7 +18,8 @@ test ci:
 
 # full sign-off: the layout to GDS, the project's own checks, then every check
 # of the sign-off command. Each own check runs even when another fails.
-OWN_CHECKS = scan-sim xcheck vt-share check-floorplan bus-plan check-views check-views-bad-input
+OWN_CHECKS = scan-sim xcheck vt-share check-floorplan check-layout count-cells bus-plan check-views \
+  check-views-bad-input
 
 .PHONY: own-checks
 own-checks: gds

@@ -2,6 +2,8 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/read_libraries.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/clock_arrival.tcl
+source $flow_dir/settings/scan.tcl
+source $flow_dir/scan_reorder.tcl
 read_db $::env(PNR_IN).odb
 source $flow_dir/read_constraints.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -24,8 +26,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The registers behind the input ports ask for an earlier clock, which the
+# tree builder builds into the tree as skew and then removes from them.
+set input_ports [get_ports -filter "direction == input" {west_* east_*}]
+set flop_names [dict create]
+foreach cell [all_registers -edge_triggered -cells] {
+  if {[get_property $cell ref_name] ni $macro_masters} {
+    dict set flop_names [get_full_name $cell] 1
+  }
+}
+set input_register_clocks [dict create]
+foreach pin [all_fanout -from $input_ports -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {[dict exists $flop_names $name] && ![dict exists $input_register_clocks $name]} {
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+        dict set input_register_clocks $name $cell_pin
+      }
+    }
+  }
+}
+set input_register_pins [dict values $input_register_clocks]
+puts "cts: [llength $input_register_pins] registers behind the input ports, clocked $input_register_lead ps early"
+set_clock_latency [expr {-$input_register_lead}] $input_register_pins
+
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew {*}$cts_options
 
 # tree nets that no clock gate follows, with the driver of each
 proc ungated_tree_nets {root_net} {
@@ -185,8 +212,21 @@ set hook [file join $::env(PNR_HOOK_DIR) pnr_cts.tcl]
 if {[file exists $hook]} {
   source $hook
 }
+# Scan chains in the order of the tree's leaves, once the tree is evened
+# out, so that setup and hold repair see the final links.
+set reorder [reorder_scan_chains $block $chain_count $scan_in_port $scan_out_port \
+  $::env(PNR_REPORTS)/scan_chains_cts.rpt $scan_reorder_span]
+puts [format "cts: scan chains in leaf order, %d SI pins moved, links across leaves %d before and %d after" \
+  [dict get $reorder moved] [dict get $reorder before] [dict get $reorder after]]
+puts [format "cts: scan links %.0f um long before and %.0f um after, the longest %.1f um and %.1f um" \
+  [dict get $reorder before_length] [dict get $reorder after_length] [dict get $reorder before_longest] \
+  [dict get $reorder after_longest]]
+
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+
+estimate_parasitics -placement
+repair_hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -87,7 +87,7 @@ if {[llength $needs]} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {"hold" in $needs} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold -hold_margin $eco_hold_margin
   }
 
   # Cells that the repair left alone are locked while the new and resized

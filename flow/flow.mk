@@ -69,8 +69,8 @@ $(eval $(call pnr_stage,1_floorplan,floorplan,,$(SYNTH_NETLIST) flow/settings/fl
   flow/power_grid.tcl flow/settings/power_grid.tcl $(wildcard flow/pins/*.txt)))
 $(eval $(call pnr_stage,2_scan_swap,scan_swap,1_floorplan,flow/settings/scan.tcl))
 $(eval $(call pnr_stage,3_scan_stitch,scan_stitch,2_scan_swap,flow/settings/scan.tcl))
-$(eval $(call pnr_stage,4_place,place,3_scan_stitch,flow/settings/place.tcl flow/report_timing.tcl))
-$(eval $(call pnr_stage,5_cts,cts,4_place,flow/settings/cts.tcl flow/clock_arrival.tcl flow/report_timing.tcl \
+$(eval $(call pnr_stage,4_place,place,3_scan_stitch,flow/settings/place.tcl flow/share_ties.tcl flow/report_timing.tcl))
+$(eval $(call pnr_stage,5_cts,cts,4_place,flow/settings/cts.tcl flow/settings/scan.tcl flow/scan_reorder.tcl flow/clock_arrival.tcl flow/report_timing.tcl \
   flow/report_clock.tcl $(wildcard $(PNR_HOOK_DIR)/pnr_cts.tcl)))
 $(eval $(call pnr_stage,6_1_groute,global_route,5_cts,flow/settings/route.tcl flow/report_timing.tcl \
   flow/clock_arrival.tcl flow/report_clock.tcl flow/report_congestion.tcl))
@@ -277,6 +277,21 @@ layout-image: $(PNR_DIR)/layout.png
 check-floorplan: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/4_place.def
 	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
 	  --placed $(PNR_DIR)/4_place.def --chains $(PNR_REPORTS)/scan_chains.rpt
+
+# scan chains of the final layout, in the order that the clock tree stage gave them
+.PHONY: check-layout
+check-layout: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/6_final.def --chains $(PNR_REPORTS)/scan_chains_cts.rpt
+
+# standard cells and hold buffers of a layout against the targets of the release
+COUNT_DEF ?= $(PNR_DIR)/6_final.def
+MAX_HOLD_BUFFERS ?= 9500
+MAX_CELL_AREA ?= 17600
+.PHONY: count-cells
+count-cells: $(COUNT_DEF)
+	python3 scripts/count_cells.py $(COUNT_DEF) $(addprefix --lef ,$(PNR_LEFS)) \
+	  --max-hold $(MAX_HOLD_BUFFERS) --max-area $(MAX_CELL_AREA)
 
 pin-order:
 	tclsh flow/pin_order.tcl

@@ -16,7 +16,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_hold -hold_margin $groute_hold_margin
+# delay cells of hold repair drive weakly: their nets are checked again
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_REPORTS)/${stage}_congestion.rpt
 check_placement -verbose

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/read_libraries.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/share_ties.tcl
 read_db $::env(PNR_IN).odb
 source $flow_dir/read_constraints.tcl
 
@@ -18,6 +19,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
 repair_design
+set tie_result [share_ties [ord::get_db_block] $tie_share_span $tie_share_fanout]
+puts "place: [lindex $tie_result 0] tie cells, [lindex $tie_result 1] of them shared away"
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 

@@ -22,19 +22,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # registers on port paths, which the port budgets measure from the mean
-set port_registers [dict create]
-foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
-               [get_fanin -to [all_outputs] -startpoints_only]] {
-  set name [get_full_name $pin]
-  if {[string first / $name] >= 0} {
-    dict set port_registers [string range $name 0 [expr {[string last / $name] - 1}]] 1
+proc register_names {pins} {
+  set names [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0} {
+      dict set names [string range $name 0 [expr {[string last / $name] - 1}]] 1
+    }
   }
+  return $names
 }
+set input_registers [register_names [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat]]
+set output_registers [register_names [all_fanin -to [all_outputs] -startpoints_only -flat]]
+set port_registers [dict merge $input_registers $output_registers]
 
 puts $report [format "%-8s %-16s %6s %8s %8s %8s %8s" corner sinks count min mean max spread]
 foreach corner {slow fast} {
   set flop_times {}
   set port_times {}
+  set input_times {}
+  set output_times {}
   foreach pin $flop_pins {
     set time [clock_arrival $pin $corner]
     if {$time eq ""} {
@@ -42,8 +49,15 @@ foreach corner {slow fast} {
     }
     lappend flop_times $time
     set name [get_full_name $pin]
-    if {[dict exists $port_registers [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+    set register [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {[dict exists $port_registers $register]} {
       lappend port_times $time
+    }
+    if {[dict exists $input_registers $register]} {
+      lappend input_times $time
+    }
+    if {[dict exists $output_registers $register]} {
+      lappend output_times $time
     }
   }
   set macro_times {}
@@ -53,7 +67,8 @@ foreach corner {slow fast} {
       lappend macro_times $time
     }
   }
-  foreach {label times} [list flops $flop_times "port flops" $port_times "macro pins" $macro_times] {
+  foreach {label times} [list flops $flop_times "port flops" $port_times "input flops" $input_times \
+      "output flops" $output_times "macro pins" $macro_times] {
     if {![llength $times]} {
       puts $report [format "%-8s %-16s %6d" $corner $label 0]
       continue
@@ -68,6 +83,11 @@ foreach corner {slow fast} {
     set worst [expr {max($worst, abs($time - $flop_mean))}]
   }
   puts $report [format "%-8s port flops lie within %.1f ps of the mean of all flops" $corner $worst]
+  if {[llength $input_times]} {
+    lassign [spread $input_times] count low input_mean high
+    puts $report [format "%-8s input flops are clocked %.1f ps from the mean of all flops, on average" $corner \
+      [expr {$input_mean - $flop_mean}]]
+  }
   set worst 0
   foreach time $macro_times {
     set worst [expr {max($worst, abs($time - $flop_mean))}]

@@ -88,6 +88,10 @@ step stage-report-bad-input bash -c "{ python3 scripts/check_stage_report.py eco
   grep 'MISS  eco: router violations 3' $out/bad_eco.txt && \
   { python3 scripts/check_stage_report.py route tests/cases/bad_stage_report/route.rpt > $out/bad_route.txt; \
   test \$? -eq 1; } && grep 'MISS  route: line 3: not understood' $out/bad_route.txt"
+step cell-count make count-cells COUNT_DEF=$pnr/4_place.def
+step cell-count-bad-input bash -c "{ make count-cells COUNT_DEF=$pnr/4_place.def MAX_HOLD_BUFFERS=5 MAX_CELL_AREA=1000 \
+  > $out/bad_count.txt; test \$? -ne 0; } && grep 'hold buffers, over the limit of 5' $out/bad_count.txt && \
+  grep 'of standard cells, over the limit of 1000.0' $out/bad_count.txt"
 step vt-share-bad-input bash -c "{ python3 scripts/check_vt_share.py tests/cases/vt_share_over.v > $out/vt_share_over.txt; \
   test \$? -eq 1; } && grep 'SLVT share 66.67% is above 35.0%' $out/vt_share_over.txt"
 

@@ -45,4 +45,10 @@ set scan_enable_port scan_en
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# The platform bars every cell of fractional drive (*xp*) to ease congestion.
+# That list takes the kit's delay cells too, whose delay per area is the
+# highest of the library. Hold repair alone may use them, in the regular
+# threshold flavour, which has the most delay and the least leakage.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set thread_count $::env(NUM_CORES)

@@ -22,3 +22,10 @@ set macro_clock_rounds 3
 # each um of distance
 set macro_feed_radius 60
 set macro_feed_weight 0.2
+
+# The registers behind the input ports are clocked this much before the
+# tree's mean arrival at the slow corner, so that the 0 ps minimum input
+# delay, which counts from that mean, leaves them hold slack. The clock
+# check keeps every port register within 47.05 ps (5% of the period) of
+# the mean at each corner.
+set input_register_lead 30

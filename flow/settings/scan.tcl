@@ -12,3 +12,7 @@ set synchronizer_pattern {*reset_sync*}
 
 # first placement, before stitching
 set stitch_density 0.6
+
+# after the clock tree, the flops of one leaf follow each other in a chain
+# where each lies within this many um of the one before
+set scan_reorder_span 12
