@@ -8,6 +8,9 @@ behaviour are specified in Interface and behaviour, which is normative. These no
 block needs from its neighbours and from the top, and what the top can rely on. Figures name the
 run that gave them: layout run r4, its whole sign-off run signoff-r4-whole (SW, at commit
 c3aab48, SIGNOFF PASS), and the hand-off views written from r4 at commit 157385c (r4 views).
+Port timing and the check of the views give the derated views of layout r8 (r8 views), which
+replaces r4 on the main line. The other figures are those of release 1.0 until release 1.1 is
+signed off.
 
 Outline and pins
 ----------------
@@ -222,35 +225,59 @@ Port timing
 The port budgets are given in Interface and behaviour (Port timing): 376 ps at the west ports and
 424 ps at the east ports, counted from the mean clock arrival at the flops of the block.
 
-The table below gives the worst slack of each edge against these budgets. The first figure comes
-from the Liberty view of the corner, timed with a propagated clock in a design that takes the
-block, with the driver and load of the budget table. The figure in parentheses comes from the netlist,
-parasitics and constraints of the block itself, with their 5% derates.
+The table below gives the worst slack of each edge against these budgets, from ``make
+check-views`` on the r8 views (commit of layout r8). The first figure comes from the Liberty view of the corner, timed
+with a propagated clock in a design that takes the block, with the driver and load of the budget
+table. The figure in parentheses comes from the netlist, parasitics and constraints of the block
+itself, with their 5% derates and the same driver and load.
 
 ======  ====  ===============  ===============  ===============  ===============
 Corner  Edge  Input setup, ps  Input hold, ps   Output setup,    Output hold, ps
                                                 ps
 ======  ====  ===============  ===============  ===============  ===============
-SS      west  +73.1 (+49.4)    +79.8 (+29.4)    +170.9 (+122.5)  +122.7 (+85.7)
-SS      east  +68.4 (+44.9)    +86.0 (+50.5)    +160.6 (+106.3)  +106.6 (+62.6)
-TT      west  +209.7 (+196.4)  +48.8 (+16.0)    +301.3 (+267.8)  +78.9 (+53.7)
-TT      east  +192.1 (+175.5)  +54.2 (+28.2)    +279.1 (+242.2)  +69.7 (+39.2)
-FF      west  +277.1 (+266.5)  +29.7 (+8.6)     +363.9 (+338.2)  +51.3 (+32.6)
-FF      east  +260.0 (+246.9)  +33.3 (+15.0)    +341.9 (+314.9)  +48.2 (+25.1)
+SS      west  +70.5 (+70.5)    +40.3 (+40.3)    +125.7 (+125.7)  +76.1 (+76.1)
+SS      east  +50.4 (+50.4)    +37.2 (+37.2)    +117.4 (+117.4)  +76.8 (+76.8)
+TT      west  +192.5 (+192.5)  +24.0 (+24.0)    +256.9 (+256.9)  +47.3 (+47.3)
+TT      east  +181.1 (+181.1)  +21.2 (+21.2)    +239.4 (+239.4)  +44.4 (+44.4)
+FF      west  +261.4 (+261.4)  +12.0 (+12.0)    +333.6 (+333.6)  +30.4 (+30.4)
+FF      east  +249.6 (+249.6)  +8.5 (+8.5)      +308.8 (+308.8)  +24.3 (+24.3)
 ======  ====  ===============  ===============  ===============  ===============
 
-At the slow corner a west input thus uses 464 of its 537 ps inside, and an east input 421 of its
-489 ps, both at a ready input that pops its output register (``west_rsp_ready`` and
-``east_wr_ready``). The tightest hold is at the west inputs at the fast corner, at
-``west_req_data[95]`` under the block constraints. 17 inputs, ``west_req_data`` bits 73 to
-89, are read by no flop and have no timing arc.
+At the slow corner a west input thus uses 467 of its 537 ps inside, at ``west_req_valid``, and an
+east input 439 of its 489 ps, at ``east_ret_valid``. The tightest hold is at the east inputs at
+the fast corner, +8.5 ps at ``east_ret_data[8]``. The registers behind the inputs are clocked
+early (run record r8), which gives the inputs hold slack and takes setup slack. 17 inputs, ``west_req_data`` bits 73 to 89,
+are read by no flop and have no timing arc.
 
-The Liberty views carry no derate. With the derates removed and the same drivers, the slack of
-the four worst fast-corner inputs under the block constraints comes within 8 ps of the Liberty
-figures, and with the derates the Liberty figures are 11 to 54 ps better. The top must therefore
-take the figures in parentheses as the margin of the block, or time the block flat. The views
-must be timed with a propagated clock, because with an ideal clock the timer backs the clock tree
-path of the model out of every arc.
+The Liberty views carry the block's derates. Each port arc of a view gives, edge by edge, the
+slack that the block has under its own constraints, and ``make check-views`` compares the two
+for the setup and hold of each rising and falling edge at every port of the budget table. On the
+r8 views the 11,612 port arcs (2,903 ports) agree to 0.001 ps at each corner.
+
+==================================  ===============  ============  ============  ============
+Figure                              From             SS            TT            FF
+==================================  ===============  ============  ============  ============
+port arcs compared                  ``check-views``  11,612        11,612        11,612
+worst difference, view less block   ``check-views``  -0.001 ps     +0.001 ps     +0.001 ps
+move of the arcs as written         ``views``        20.0-52.0 ps  14.2-36.3 ps  10.6-27.6 ps
+==================================  ===============  ============  ============  ============
+
+The layout tool's ``write_timing_model`` takes the derates into the setup and hold checks of
+the inputs and into the checks of the clock pin, but not into the clock-to-output arcs. The
+block's port delays also count from the clock arrival at one register, which the derates move,
+and a model can only count from its clock pin. The flow therefore times each model as written in
+a design that takes it, with the port delays counted from the mean clock arrival and the block's
+drivers and loads, and moves each setup and hold check and each clock-to-output arc by its
+difference from the block's own slack. As written, the views were 10.6 to 52.0 ps better than
+the block: the last row of the table above, which ``make views`` prints for each corner, counts
+the scan ports too. The moved arcs hold for port delays counted from the mean clock arrival, as
+the budgets count them, and for the budget's driver and load. ``rst_n`` keeps its arc as
+written, because it is timed only by a maximum delay that leaves out the clock latency. The
+clock tree paths of the models are as written, without the derates. The mean clock
+arrival that the arcs count from stands in a comment at the head of each Liberty view.
+
+The views must be timed with a propagated clock, because with an ideal clock the timer backs the
+clock tree path of the model out of every arc.
 
 Power
 -----
@@ -342,8 +369,8 @@ File                   Content
 ``rmc.lef``            the abstract: outline, signal pins on M4 and M6, ``VDD`` and ``VSS`` pins
                        on the M9 straps, and obstructions over the outline on M1 to M9
 ``rmc_ss.lib``,        timing models of the three corners, each written in a session with its
-``rmc_tt.lib``,        own corner alone, from constraints without a driving cell
-``rmc_ff.lib``
+``rmc_tt.lib``,        own corner alone from ``rmc.sdc``, with every port arc moved onto the
+``rmc_ff.lib``         block's own derated slack (Port timing)
 ``rmc.v``              the final netlist with the scan chains stitched, without fill and taps
 ``rmc.spef``           the parasitics of the final layout, which every timing view reads
 ``rmc.sdc``            the functional-mode constraints, with every port delay as a number
@@ -363,14 +390,18 @@ the west budget.
 a warning, a port that the netlist, the LEF and the Liberty disagree on, a port delay that is not
 a number, or a port over its budget in the table of Port timing. It also fails where the early
 clock-to-output of an output does not fall from SS to TT to FF, which would show a fast view
-written with the slow corner's clock. On the r4 views all 2,903 timed ports pass at every corner.
+written with the slow corner's clock, and where the slack of a port arc on a view differs by
+more than 1 ps from the block's own, with the same drivers and loads, or has a figure on one
+side only. On the r8 views all 2,903 timed ports pass at every corner.
 It reads the shift-mode SDC back as well, checks that each SDC holds ``scan_en`` at its mode's
 value, and times the netlist under the shift constraints at every corner, the scan ports against
 the west budget. On the r4 views (run views-shift) 2,935 timed ports pass in shift mode at every
 corner; the scan ports' worst hold slack is +22.2 ps at ``scan_in[15]`` and +37.2 ps at
 ``scan_out[15]`` (FF), and their setup slack exceeds 9 ns. ``make check-views-bad-input`` runs
-the same check on views with one setup arc made longer than its budget, and on views whose
-shift-mode SDC holds ``scan_en`` at 0, and passes only when the check fails on each.
+the same check on views with one setup arc made longer than its budget, on views whose
+shift-mode SDC holds ``scan_en`` at 0, and on views whose FF model is the one that
+``write_timing_model`` wrote, without the derate. It passes only when the check fails on each,
+and on the last with the comparison of the FF port arcs alone.
 
 What the figures rest on
 ------------------------

@@ -15,6 +15,10 @@ WRAPPER_INSTANCE = "u_rmc"
 SESSION_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")
 SESSION_TIMEOUT_S = 1800
 MISSES_SHOWN = 20
+# The views carry the block's derated port slack, so each port arc timed on a
+# view must come within this of the block's own, edge by edge.
+AGREEMENT_PS = 1.0
+ARC_EDGES = (("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall"))
 
 # a session's own messages that a clean read-back never prints
 WARNING = re.compile(r"\bwarning\b|\berror\b|\[warn", re.IGNORECASE)
@@ -232,6 +236,16 @@ def write_wrapper(path, ports):
         stream.write("\n".join(lines))
 
 
+def driver_lines(budgets):
+    return [f'set_driving_cell -lib_cell {budget["driver"]} [get_ports -filter "direction == input" {budget["pattern"]}]'
+            for budget in budgets]
+
+
+def write_driver_sdc(path, budgets):
+    with open(path, "w") as stream:
+        stream.write("\n".join(driver_lines(budgets)) + "\n")
+
+
 def write_budget_sdc(path, budgets, clock, period, uncertainty, mean_arrival):
     name = clock["name"]
     lines = [f"create_clock -name {name} -period {period} [get_ports {clock['port']}]",
@@ -243,7 +257,7 @@ def write_budget_sdc(path, budgets, clock, period, uncertainty, mean_arrival):
     for budget in budgets:
         inputs = f'[get_ports -filter "direction == input" {budget["pattern"]}]'
         outputs = f'[get_ports -filter "direction == output" {budget["pattern"]}]'
-        lines += [f"set_driving_cell -lib_cell {budget['driver']} {inputs}",
+        lines += driver_lines([budget]) + [
                   f"set_load {budget['load']} {outputs}",
                   f"set_input_delay -clock {name} -max {mean_arrival + budget['input']:.3f} {inputs}",
                   f"set_input_delay -clock {name} -min {mean_arrival + budget['minimum']:.3f} {inputs}",
@@ -288,6 +302,74 @@ def judge_slacks(checker, label, corner, slacks, directions, budgets):
     return not over
 
 
+def arc_slacks(checker, label, records):
+    """Each port's slack edge by edge from a session's arc records, or None on an unread record."""
+    arcs = {}
+    for record in records:
+        if record[0] != "arc":
+            continue
+        try:
+            if len(record) != 2 + len(ARC_EDGES):
+                raise ValueError("wrong number of fields")
+            arcs[record[1]] = [slack_value(value) for value in record[2:]]
+        except ValueError as error:
+            checker.misses.append(f"{label}: unread arc record '{' '.join(record)}' ({error})")
+            return None
+    if not arcs:
+        checker.misses.append(f"{label}: no arc records")
+        return None
+    return arcs
+
+
+def compare_arcs(checker, corner, block, view, budgets, work):
+    """Each port arc's slack on the view against the block's own, edge by edge; a figure on one side only fails."""
+    label = f"view against block {corner}"
+    differ = []
+    compared = 0
+    worst = None
+    rows = []
+    for port in sorted(set(block) | set(view)):
+        if budget_of(budgets, port) is None:
+            continue
+        for column, (check, edge) in enumerate(ARC_EDGES):
+            own = block[port][column] if port in block else None
+            modelled = view[port][column] if port in view else None
+            if own is None and modelled is None:
+                continue
+            if own is None or modelled is None:
+                rows.append(f"{port} {check} {edge} {modelled or 'none'} {own or 'none'} missing")
+                differ.append((float("inf"), port, check, edge, modelled, own))
+                continue
+            compared += 1
+            difference = modelled - own
+            rows.append(f"{port} {check} {edge} {modelled:.3f} {own:.3f} {difference:+.3f}")
+            if worst is None or abs(difference) > abs(worst[0]):
+                worst = (difference, port, check, edge, modelled, own)
+            if abs(difference) > AGREEMENT_PS:
+                differ.append((abs(difference), port, check, edge, modelled, own))
+    path = os.path.join(work, f"arcs_{corner}.txt")
+    with open(path, "w") as stream:
+        stream.write("# port check edge view block difference, in ps\n" + "\n".join(rows) + "\n")
+
+    def figure(value):
+        return "none" if value is None else f"{value:+.2f} ps"
+
+    if not compared and not differ:
+        checker.misses.append(f"{label}: no port arc with a figure on either side ({path})")
+        return False
+    if differ:
+        _, port, check, edge, modelled, own = max(differ, key=lambda item: item[0])
+        checker.misses.append(f"{label}: {len(differ)} of {compared + sum(1 for item in differ if item[0] == float('inf'))}"
+                              f" port arcs differ by more than {AGREEMENT_PS:g} ps or lack a figure, such as {port}"
+                              f" {check} {edge}: view {figure(modelled)}, block {figure(own)} ({path})")
+        return False
+    difference, port, check, edge, modelled, own = worst
+    checker.passes.append(f"{label}: {compared} port arcs within {AGREEMENT_PS:g} ps of the block's own slack")
+    checker.figures.append(f"{label}: worst difference {difference:+.3f} ps at {port} {check} {edge}"
+                           f" (view {figure(modelled)}, block {figure(own)})")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", required=True, help="folder of the views")
@@ -323,9 +405,12 @@ def main():
         return report(checker)
 
     clock_to_output = {}
+    # the block's own slack takes the budgets' drivers, as the views do
+    drivers = os.path.join(args.work, "drivers.sdc")
+    write_driver_sdc(drivers, budgets)
     for corner in corners:
         status, warnings, records, log = run_session("netlist", corner, views, args.work, args.run,
-                                                     {"CHECK_CLOCK": clock["name"]})
+                                                     {"CHECK_CLOCK": clock["name"], "CHECK_DRIVERS": drivers})
         if not session_ok(checker, f"read-back {corner}", status, warnings, records, log):
             continue
         ports = {}
@@ -354,6 +439,7 @@ def main():
         slacks = {record[1]: (slack_value(record[2]), slack_value(record[3])) for record in records
                   if record[0] == "slack"}
         judge_slacks(checker, "block constraints", corner, slacks, netlist, budgets)
+        block_arcs = arc_slacks(checker, f"read-back {corner}", records)
 
         # the netlist and parasitics under the constraints of mode shift
         if shift_sdc in args.files.split():
@@ -380,6 +466,9 @@ def main():
         slacks = {record[1]: (slack_value(record[2]), slack_value(record[3])) for record in records
                   if record[0] == "slack"}
         judge_slacks(checker, "port budget", corner, slacks, netlist, budgets)
+        view_arcs = arc_slacks(checker, f"timing model {corner}", records)
+        if block_arcs is not None and view_arcs is not None:
+            compare_arcs(checker, corner, block_arcs, view_arcs, budgets, args.work)
         clock_to_output[corner] = {record[1].split("/", 1)[1]: [slack_value(value) for value in record[2:]]
                                    for record in records if record[0] == "clock_to_output"}
 

@@ -15,6 +15,16 @@ proc number {value} {
   return none
 }
 
+# slack of a port edge by edge: setup rise and fall, hold rise and fall
+proc edge_slacks {port} {
+  set figures {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set value [get_property $port $property]
+    lappend figures [expr {[string is double -strict $value] && abs($value) < 1e30 ? [format %.3f $value] : "none"}]
+  }
+  return [join $figures]
+}
+
 proc clock_midway {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
 }
@@ -34,6 +44,10 @@ if {$::env(CHECK_STEP) eq "netlist"} {
   link_design $design_name
   read_spef $views/$design_name.spef
   read_sdc $sdc
+  # the drivers of the port budgets, with which the views are timed too
+  if {[info exists ::env(CHECK_DRIVERS)]} {
+    read_sdc $::env(CHECK_DRIVERS)
+  }
 
   # ports of the three views
   foreach port [get_ports *] {
@@ -77,6 +91,7 @@ if {$::env(CHECK_STEP) eq "netlist"} {
   foreach port [get_ports *] {
     puts $out "slack [get_full_name $port] [number [get_property $port slack_max]]\
       [number [get_property $port slack_min]]"
+    puts $out "arc [get_full_name $port] [edge_slacks $port]"
   }
 }
 
@@ -98,6 +113,7 @@ if {$::env(CHECK_STEP) eq "model"} {
   foreach port [get_ports *] {
     puts $out "slack [get_full_name $port] [number [get_property $port slack_max]]\
       [number [get_property $port slack_min]]"
+    puts $out "arc [get_full_name $port] [edge_slacks $port]"
   }
   foreach pin [get_pins -of_objects [get_cells $::env(CHECK_INSTANCE)] -filter "direction == output"] {
     set early {}
