@@ -233,6 +233,106 @@ Synthesis and simulation runs have no layout figures.
      -
      -
      - views-shift
+   * - t1
+     - 4c75c3a
+     - trial: scan chains in leaf order after setup repair, to GDS
+     - +42.4 ps
+     - 0
+     - +10.4 ps
+     - 18 tracks
+     - 0
+     - 17,866 um² cells, 10,476 hold buffers
+     - r8
+   * - t2
+     - 4c75c3a
+     - trial: t1 with delay cells for hold repair, to GDS
+     - +31.4 ps
+     - 0
+     - +11.9 ps
+     - 20 tracks
+     - 0
+     - 17,503 um² cells, 8,724 hold buffers
+     - r8
+   * - t3
+     - 4c75c3a
+     - trial: t2 with input registers 35 ps early; the ECO stage left 2 slew violations and stopped
+     - +33.9 ps
+     - 0
+     - +8.6 ps
+     - 26 tracks
+     - 0
+     - 17,305 um² cells at route, 5,737 hold buffers
+     - r8
+   * - t4
+     - 4c75c3a
+     - trial: leaf order before setup repair, registers 30 ps early, design repair after hold repair, to GDS
+     - +9.3 ps
+     - 0
+     - +12.8 ps
+     - 15 tracks
+     - 0
+     - 18,065 um² cells, 12,249 hold buffers
+     - r8
+   * - t5
+     - 4c75c3a
+     - trial: t4 without the placement's own buffering, ties shared, to GDS
+     - +37.9 ps
+     - 0
+     - +12.3 ps
+     - 154 tracks
+     - 0
+     - 17,493 um² cells, 9,490 hold buffers
+     - r8
+   * - t6
+     - 4c75c3a
+     - trial: t4 with leaves split by stitched place, to GDS
+     - +6.1 ps
+     - 0
+     - +10.2 ps
+     - 13 tracks
+     - 0
+     - 17,773 um² cells, 10,638 hold buffers
+     - r8
+   * - t7
+     - 4c75c3a
+     - trial: t6 without the placement's own buffering, ties shared and kept, to GDS
+     - +26.5 ps
+     - 0
+     - +12.3 ps
+     - 245 tracks
+     - 0
+     - 17,408 um² cells, 9,887 hold buffers
+     - r8
+   * - t8
+     - 4c75c3a
+     - trial: t4 with leaves split by distance, to GDS
+     - +14.6 ps
+     - 0
+     - +12.4 ps
+     - 13 tracks
+     - 0
+     - 17,913 um² cells, 12,505 hold buffers
+     - r8
+   * - r8
+     - 4cb2b91
+     - final: layout of release 1.1 (t8 with ties shared and kept)
+     - +33.7 ps
+     - 0
+     - +8.7 ps
+     - 17 tracks
+     - 0
+     - 24,273 um² (17,333 cells, 6,940 macros), 7,523 hold buffers
+     - r8
+   * - views-r8
+     - 2325e0c
+     - views check on r8's derated views: 36 of 36 passed, bad inputs fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - r8
 
 Sign-off runs
 -------------
@@ -294,6 +394,11 @@ Sign-off runs
      - 1002f18
      - placement, sdc, constrained, exceptions on the placed layout
      - all passed
+   * - r8-so
+     - r8
+     - 4cb2b91
+     - slack, electrical, power, ir, placement, routing, parasitics, corners
+     - all 8 passed: setup +36.2 ps SS, hold +8.4 ps FF, 146.6 mW, drop 1.94% and 1.84% (record r8)
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.

@@ -81,3 +81,13 @@ FF, IR drop 1.63% and 1.70%, 148.6 mW, 0 routing violations of 130,442 nets, mut
 19 of 20. Coverage is 100% of lines (983 of 983) and of branches (475 of 475), against 99.59% and
 99.79% in SW, from the bench runs that commit 4783f1c added. The pending list still holds the
 global-route overflow, so this is the plain whole run and not the ``--release`` run.
+
+Correction
+----------
+
+The time given above, 03:00 to 08:20 UTC, does not fit the run's own figures. The sign-off
+command's last check (routing) ended 17,837 s, 4 h 58 min, after the command started, by its
+report, and the whole ``make signoff``, which runs synthesis, layout and the own checks before
+the command, took 5 h 10 min of wall time. The logs of the run were on a machine that has since
+been replaced, so the start and end times cannot be read again.
+
