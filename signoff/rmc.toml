@@ -81,3 +81,14 @@ names = ["west_req_data[73]", "west_req_data[74]", "west_req_data[75]", "west_re
   "west_req_data[85]", "west_req_data[86]", "west_req_data[87]", "west_req_data[88]",
   "west_req_data[89]"]
 reason = "bits 89:73 of a request beat are zero in a traffic beat and unused by every configuration operation"
+
+# release 1.1: standard-cell area and the power of the standard cells on the
+# workload at SS, with the macros apart, against release 1.0
+[[goal]]
+figure = "cell_area_um2"
+max = 17600.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 38.1
