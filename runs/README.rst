@@ -399,6 +399,17 @@ Sign-off runs
      - 4cb2b91
      - slack, electrical, power, ir, placement, routing, parasitics, corners
      - all 8 passed: setup +36.2 ps SS, hold +8.4 ps FF, 146.6 mW, drop 1.94% and 1.84% (record r8)
+   * - r8-layout
+     - r8
+     - 4cb2b91
+     - size, structure, equiv, rtl, gatesim, macros, grid, drc, lvs
+     - all 9 passed (record r8)
+   * - r8-goals
+     - r8
+     - 4a55735
+     - placement, power, goals
+     - goals of release 1.1 passed (17,333 um², 36.17 mW); bench goals without figures, as the
+       bench was not run (record r8)
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.

@@ -197,8 +197,16 @@ command's SS parasitics) runs from ``remap.l1_read_valid_q`` to ``addr_in[7]`` o
 hold cells on it. In r4 it ran from ``csc.wb_tag_q[11]`` to ``csc.write_back_addr_q[31]``
 through 23 cells, 7 of them full adders, 808.2 ps in cells and 13.0 ps in wires.
 
-Not run on r8: the clock check (its run had not ended when this record was written), gate-level
-simulation, equivalence of the final netlist, DRC, LVS and the rest of the whole run. The own
+Run r8-layout (``--only size,structure,equiv,rtl,gatesim,macros,grid,drc,lvs``, six cores)
+passed all nine: the final netlist is proved equal to the synthesized one and to the RTL, the
+bench passes on the final netlist in 24 of 24 gate-level runs, and DRC and LVS are clean. Run
+r8-goals (``--only placement,power,goals``) judged the goals of release 1.1 that
+``signoff/rmc.toml`` now holds: 17,333 um² of standard cells (at most 17,600) and 36.17 mW of
+standard-cell power (at most 38.1); the bench goals of that run had no figure, since the bench
+was left out.
+
+Not run on r8: the clock check (its run had not ended when this record was written) and the
+audit of constraints and exceptions, which only the whole run gives. The own
 checks passed: scan shift simulation of all 16 chains, SLVT share (5.78%), the floorplan check
 on the placement and on the final layout (chains in their new order), the cell count against
 the release targets, the bus plan and ``make check-views`` with its bad inputs.
