@@ -404,6 +404,11 @@ Sign-off runs
      - 4cb2b91
      - size, structure, equiv, rtl, gatesim, macros, grid, drc, lvs
      - all 9 passed (record r8)
+   * - r8-crossings
+     - r8
+     - 4a55735
+     - crossings
+     - passed (record r8)
    * - r8-goals
      - r8
      - 4a55735

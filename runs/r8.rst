@@ -203,7 +203,8 @@ bench passes on the final netlist in 24 of 24 gate-level runs, and DRC and LVS a
 r8-goals (``--only placement,power,goals``) judged the goals of release 1.1 that
 ``signoff/rmc.toml`` now holds: 17,333 um² of standard cells (at most 17,600) and 36.17 mW of
 standard-cell power (at most 38.1); the bench goals of that run had no figure, since the bench
-was left out.
+was left out. Run r8-crossings (``--only crossings``) passed: the scan chains in their new order
+end on no synchronizer stage.
 
 Not run on r8: the clock check (its run had not ended when this record was written) and the
 audit of constraints and exceptions, which only the whole run gives. The own
