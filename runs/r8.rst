@@ -153,7 +153,8 @@ r8    t8 with ties shared and kept               7,523    17,332.9    17        
   route at -12.1 ps of setup, and the repair on extracted wires, which runs when either margin is
   missed, added 2,556 hold buffers. At a fixed thread count every run repeats exactly (r8's final
   DEF hash e70e3f8cfe1bf63c was reached twice), but a change anywhere before global route can
-  move the count by a few thousand.
+  move the count by a few thousand. A clean clone of commit 14d9f82 rebuilt r8 with ``make gds``
+  from synthesis in 2 min 42 s, to the same final DEF.
 
 Sign-off
 --------
