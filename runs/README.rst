@@ -409,6 +409,11 @@ Sign-off runs
      - 4a55735
      - crossings
      - passed (record r8)
+   * - r8-clocks
+     - r8
+     - 4cb2b91
+     - clocks
+     - passed: port skew 33.7 ps SS, 23.5 ps FF, clock slew 32.9 ps (record r8)
    * - r8-goals
      - r8
      - 4a55735

@@ -207,8 +207,10 @@ standard-cell power (at most 38.1); the bench goals of that run had no figure, s
 was left out. Run r8-crossings (``--only crossings``) passed: the scan chains in their new order
 end on no synchronizer stage.
 
-Not run on r8: the clock check (its run had not ended when this record was written) and the
-audit of constraints and exceptions, which only the whole run gives. The own
+Run r8-clocks (``--only clocks``, two cores, 3 h 23 min) passed all 10 items: every port
+register lies within 33.7 ps (SS), 27.2 ps (TT) and 23.5 ps (FF) of the mean arrival, against
+47.05 ps, and the worst clock-pin slew at TT is 32.9 ps. The audit of constraints and exceptions
+was not run on r8; only the whole run gives it. The own
 checks passed: scan shift simulation of all 16 chains, SLVT share (5.78%), the floorplan check
 on the placement and on the final layout (chains in their new order), the cell count against
 the release targets, the bus plan and ``make check-views`` with its bad inputs.
