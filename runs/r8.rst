@@ -98,8 +98,39 @@ path, ``east_ret_data[8]`` to ``east_skid.entry1_q[8]`` (+8.7 ps), whose registe
 that the tree clocked late (221.3 ps against the reference register's 205.0 ps at FF), repaired
 with one ``HB1xp67``. The second is a path from an input register clocked early,
 ``west_skid.entry1_q[515]`` to ``inflight.addr_q[1453]``, repaired with one ``HB2xp67``: an early
-input register moves hold need to the registers behind it. The hold buffers on macro inputs rose
-from 413 to 977. Why was not traced.
+input register moves hold need to the registers behind it.
+
+The hold buffers on macro inputs rose from 413 to 977, and early input registers behind the
+write data of the register files are the cause. ``scripts/macro_hold.tcl``, run by ``sta`` on
+each final netlist and SPEF at FF, lists every macro input pin with its hold buffers, the
+start of its worst hold path, and the clock arrivals at that start and at the macro:
+
+==================================  ==================  ==================
+Figure, at FF                       r4                  r8
+==================================  ==================  ==================
+macro input pins timed              1,407               1,407
+hold buffers on them                413                 977
+pins launched by                    727                 740
+``west_skid.entry0_q``
+hold buffers on those pins          378                 892
+clock at ``west_skid.entry0_q``,    194.8 ps            196.1 ps
+mean over those pins
+clock at the register files that    224.9 ps            235.9 ps
+they write, mean
+hold buffers on all other macro     35                  85
+input pins
+==================================  ==================  ==================
+
+``west_skid.entry0_q`` takes ``west_req_data`` straight from the port, and the write-combining
+buffer writes it into the register files with no register between. In r8 these registers ask
+for a clock 30 ps early. Their clock stayed where it was (+1.3 ps), while the register files
+that they write were clocked 11.0 ps later, with the mean of the tree (214.0 ps in r4 and
+226.0 ps in r8 at FF, sign-off). The tree gave the lead by clocking the other sinks later, not
+the input registers earlier. The skew of those write paths grew from 30.1 to 39.8 ps, so each
+needs about 10 ps more delay before a macro's 50 ps hold time is met, and the 740 pins took 514
+more buffers. The other 715 macro input pins are constant and have no timed path in either
+layout: the 704 write-mask pins of the register files, tied high, and the top write-address bit
+of each of the 11, which the zero-extended entry index holds low.
 
 Where hold is repaired
 ----------------------
