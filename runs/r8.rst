@@ -121,8 +121,9 @@ hold buffers on all other macro     35                  85
 input pins
 ==================================  ==================  ==================
 
-``west_skid.entry0_q`` takes ``west_req_data`` straight from the port, and the write-combining
-buffer writes it into the register files with no register between. In r8 these registers ask
+``west_skid.entry0_q`` takes ``west_req_data`` and ``west_wr_data`` straight from the ports, and
+the write-combining buffer writes the write data into the register files with no register
+between. In r8 these registers ask
 for a clock 30 ps early. Their clock stayed where it was (+1.3 ps), while the register files
 that they write were clocked 11.0 ps later, with the mean of the tree (214.0 ps in r4 and
 226.0 ps in r8 at FF, sign-off). The tree gave the lead by clocking the other sinks later, not
