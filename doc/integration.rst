@@ -5,12 +5,11 @@ Omphacite-RMC is delivered as one hard block, ``rmc``, and the processor has one
 of its twelve channels. The front end and correction engine connect on the west edge, and the
 channel's scheduler and PHY data path on the east edge. The ports, fields, ordering and reset
 behaviour are specified in Interface and behaviour, which is normative. These notes give what the
-block needs from its neighbours and from the top, and what the top can rely on. Figures name the
-run that gave them: layout run r4, its whole sign-off run signoff-r4-whole (SW, at commit
-c3aab48, SIGNOFF PASS), and the hand-off views written from r4 at commit 157385c (r4 views).
-Port timing and the check of the views give the derated views of layout r8 (r8 views), which
-replaces r4 on the main line. The other figures are those of release 1.0 until release 1.1 is
-signed off.
+block needs from its neighbours and from the top, and what the top can rely on. They describe
+release 1.1. Figures name the run that gave them: layout run r8, the whole sign-off run of
+release 1.1 (signoff-release-1.1, SR11, at commit 1453711, SIGNOFF PASS), and the hand-off views
+that the build of that run wrote (r8 views). The notes of release 1.0, with the figures of
+layout r4, stand at commit d31eab0.
 
 Outline and pins
 ----------------
@@ -87,19 +86,26 @@ neighbouring port flops against that arrival.
 
 ======  ===============  ==================  ===============  ==========================
 Corner  Mean arrival,    Port-register skew  Mean arrival,    Clock tree path in the
-        SW               (limit 47.05 ps),   r4 views         Liberty, min to max,
-                         SW                                   r4 views
+        SR11             (limit 47.05 ps),   r8 views         Liberty, min to max,
+                         SR11                                 r8 views
 ======  ===============  ==================  ===============  ==========================
-SS      385.3 ps         17.7 ps             371.4 ps         342.7 to 410.5 ps
-TT      275.9 ps         12.6 ps             266.3 ps         244.7 to 291.0 ps
-FF      214.0 ps         12.2 ps             206.7 ps         185.8 to 227.2 ps
+SS      394.2 ps         33.7 ps             373.6 ps         329.4 to 412.5 ps
+TT      287.2 ps         27.2 ps             272.9 ps         238.8 to 300.4 ps
+FF      226.0 ps         23.5 ps             215.0 ps         186.4 to 235.5 ps
 ======  ===============  ==================  ===============  ==========================
 
 Sign-off drives ``clk`` with a ``BUFx4_ASAP7_75t_R``, while the views are written with no driver on
-``clk``. The driver accounts for about 11 ps of the difference at SS, and the tree and driver of the
-top add to the figures of the views in the same way. The mean arrival of the views is taken over
-the 23,603 flops, midway between early and late arrival. The clock tree path of the Liberty views
-runs from the earliest to the latest arrival at a flop, without derates.
+``clk``. On the final netlist and the layout's own parasitics the driver accounts for 12.8 ps of
+the mean arrival at SS, 7.9 ps at TT and 5.3 ps at FF (``scripts/clock_mean.tcl``, run with each
+SDC); the rest of the difference between the two columns, 7.8 ps at SS, is not broken down. The
+tree and driver of the top add to the figures of the views in the same way. The mean arrival of
+the views is taken over the 23,603 flops, midway between early and late arrival. The clock tree
+path of the Liberty views runs from the earliest to the latest arrival at a flop, without
+derates, for a clock edge with no transition time at the pin.
+
+The registers behind the input ports ask for a clock 30 ps early (run record r8), which gives
+the inputs hold slack inside the block, so the port-register skew at SS is 33.7 ps of the
+47.05 ps allowed. The budgets still count from the mean arrival in the table.
 
 ``rst_n`` is active low and asynchronous at the pin. It passes a synchronizer of three flops, whose
 last stage resets the port ready flops, and one more flop delays it for the logic behind them.
@@ -226,7 +232,7 @@ The port budgets are given in Interface and behaviour (Port timing): 376 ps at t
 424 ps at the east ports, counted from the mean clock arrival at the flops of the block.
 
 The table below gives the worst slack of each edge against these budgets, from ``make
-check-views`` on the r8 views (commit of layout r8). The first figure comes from the Liberty view of the corner, timed
+check-views`` on the r8 views (build of run SR11). The first figure comes from the Liberty view of the corner, timed
 with a propagated clock in a design that takes the block, with the driver and load of the budget
 table. The figure in parentheses comes from the netlist, parasitics and constraints of the block
 itself, with their 5% derates and the same driver and load.
@@ -305,10 +311,10 @@ processor's grid above the bumps is not part of that figure.
 ================================  =========================================  =====
 Figure                            Value                                      Run
 ================================  =========================================  =====
-power on the workload, SS         148.6 mW, 110.5 mW of it in the macros     SW
+power on the workload, SS         146.6 mW, 110.5 mW of it in the macros     SR11
                                   (estimate)
-static drop, ``VDD``              1.63% (10.3 mV) (estimate)                  SW
-static drop, ``VSS``              1.70% (10.7 mV) (estimate)                  SW
+static drop, ``VDD``              1.94% (12.2 mV) (estimate)                 SR11
+static drop, ``VSS``              1.84% (11.6 mV) (estimate)                 SR11
 ================================  =========================================  =====
 
 Sign-off adds the specification's macro powers to the internal power that the macros' Liberty
@@ -316,7 +322,7 @@ views give for the workload. The Liberty views of the block carry timing only, s
 the block's power from this table.
 
 =====================  =====  =============  =================
-Macro                  Count  Specification  Sign-off, r4
+Macro                  Count  Specification  Sign-off, SR11
 =====================  =====  =============  =================
 ``fakeram_256x64``     4      2.5 mW         5.5 mW each
 ``fakeram7_64x256``    1      4.0 mW         7.3 mW
@@ -338,7 +344,7 @@ Port                Dir   Width  Use
 ==================  ====  =====  ===================================================
 
 The 23,603 flops are stitched into sixteen chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
-5, 10 and 15 hold 1,476 flops and the other thirteen 1,475 (r4). No chain needs a lockup latch,
+5, 10 and 15 hold 1,476 flops and the other thirteen 1,475 (r8). No chain needs a lockup latch,
 and no chain ends on a synchronizer stage. The scan flop has only an inverted output, so every
 flop of a chain inverts the bit that it passes on. The layout flow reports each chain's flops in
 shift order (``scan_chains.rpt`` among the reports of the layout build), and a pattern generator
@@ -347,8 +353,8 @@ takes the order and the inversions from that report.
 Shift runs at 100 MHz, so one load of 1,476 bits takes about 15 us. In shift mode the
 constraints hold ``scan_en`` at 1, which selects the scan input of every flop and opens every clock
 gate. They keep the functional uncertainties (28 ps setup, 8 ps hold), derates and port budgets,
-and time the scan ports at the west budget. Sign-off reads +465.9 ps of setup at SS and +10.8 ps of
-hold at FF in shift mode (SW). ``rst_n`` must stay high during shift. Capture runs in functional
+and time the scan ports at the west budget. Sign-off reads +459.3 ps of setup at SS and +8.4 ps of
+hold at FF in shift mode (SR11). ``rst_n`` must stay high during shift. Capture runs in functional
 mode with ``scan_en`` low.
 
 ``scan_en`` is held constant in each mode, so its change between shift and capture is not timed,
@@ -379,8 +385,8 @@ File                   Content
 =====================  ==========================================================================
 
 The port delays of the SDC refer to the clock pin of one register, chosen with all three corners
-loaded as the register nearest the mean arrival. In the r4 views it is
-``inflight.addr_q[1339]$_DFFE_PP_/CLK``, within 0.1 ps of the mean at each corner. The SDC sources
+loaded as the register nearest the mean arrival. In the r8 views it is
+``merge.line_q[20]$_DFF_P_/CLK``, within 0.1 ps of the mean at each corner. The SDC sources
 no other file. The shift-mode SDC is written the same way from the block's shift constraints,
 and refers to the same register. The timing models are of functional mode only: in shift mode
 the top times the scan ports against the shift-mode SDC, whose port delays give the scan ports
@@ -395,9 +401,9 @@ more than 1 ps from the block's own, with the same drivers and loads, or has a f
 side only. On the r8 views all 2,903 timed ports pass at every corner.
 It reads the shift-mode SDC back as well, checks that each SDC holds ``scan_en`` at its mode's
 value, and times the netlist under the shift constraints at every corner, the scan ports against
-the west budget. On the r4 views (run views-shift) 2,935 timed ports pass in shift mode at every
-corner; the scan ports' worst hold slack is +22.2 ps at ``scan_in[15]`` and +37.2 ps at
-``scan_out[15]`` (FF), and their setup slack exceeds 9 ns. ``make check-views-bad-input`` runs
+the west budget. On the r8 views 2,935 timed ports pass in shift mode at every corner; the scan
+ports' worst hold slack is +18.6 ps at ``scan_in[14]`` and +23.6 ps at ``scan_out[3]`` (FF), and
+their setup slack exceeds 9 ns. ``make check-views-bad-input`` runs
 the same check on views with one setup arc made longer than its budget, on views whose
 shift-mode SDC holds ``scan_en`` at 0, and on views whose FF model is the one that
 ``write_timing_model`` wrote, without the derate. It passes only when the check fails on each,

@@ -383,6 +383,12 @@ Sign-off runs
      - d31eab0
      - all, compared with ``signoff.csv`` (``make signoff``, four cores)
      - SIGNOFF PASS: 29 passed, record among them, none failed (record signoff-release-1.0)
+   * - signoff-release-1.1 (SR11)
+     - r8, rebuilt
+     - 1453711
+     - all, recorded (``make signoff``, four cores)
+     - SIGNOFF PASS: 28 passed, none failed, record N/A as it wrote ``signoff.csv``; setup +36.2 ps
+       SS, hold +8.4 ps FF, 146.6 mW (record signoff-release-1.1)
    * - r6a-ir, r6b-ir
      - r6a, r6b
      - b00ca35, 9caebb0
@@ -422,4 +428,5 @@ Sign-off runs
        bench was not run (record r8)
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
+signoff-release-1.1 (SR11), layout r8. Release 1.0 (commit d31eab0) keeps the file of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.
