@@ -130,8 +130,8 @@ read's response has been taken.
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
-``west_req_data[93:90]`` is the operation. Packets with other operations are taken and
-ignored. A configuration packet takes effect after every traffic slot that was taken
+``west_req_data[93:90]`` is the operation. Operations 0 and 1 exist from release 1.0,
+operation 2 from release 1.2. Packets with other operations are taken and ignored. A configuration packet takes effect after every traffic slot that was taken
 before it, and before every slot taken after it, including the deferred remap lookups
 of earlier writes (see Ordering).
 
@@ -167,6 +167,36 @@ Bits        Field
 
 Region bases must be written before any table entry that points into the region is
 made valid. Changing a base later has no defined effect on spare lines already cached.
+
+Operation 2, table clear (from release 1.2). The other bits of the packet are ignored.
+
+The clear writes every one of the 1,024 remap entries invalid, exactly as the clear
+after reset does: the encoding of all-zero data goes into all four ways of all 256 sets,
+and the block's own copy of each valid bit and tag hash is cleared. Region bases, cache
+lines (free, filling, valid, dirty or pinned), buffered writes and reads in flight are
+left alone.
+
+- It orders like every configuration packet. A lookup that ran before the clear keeps
+  its outcome: a read in flight is answered with its slice, and a buffered write of a
+  remapped page still updates its slice. Every slot taken after the packet sees the
+  cleared table. A write taken after the clear never combines into an entry taken
+  before it.
+- A scrub write found by a lookup before the clear is dropped.
+- Returns, responses, replays, drains, slice updates, fills and write-backs go on
+  while the clear runs.
+- A reset during the clear wins: the reset's own clear starts again from set 0. The
+  drain after reset (``east_idle``) belongs to reset alone, and a table clear does not
+  enter it.
+
+Port-closed time. For a table clear taken at edge k, ``west_req_ready`` is low from
+edge k until the clear has written its last set. The clear starts at edge k+2 at the
+earliest and then writes one set in each of the next 256 cycles in which the block does
+not wait for an output, so the next beat is taken at edge k+260 at the earliest. It
+starts later while a lookup of an earlier slot is still in the remap unit: a read taken
+at edge k-1 or k-2 delays it by 2 or 1 cycles, and a deferred write lookup that still
+waits delays it until that lookup has run. The next beat is taken at exactly k+260 when
+no read was taken at k-1 or k-2, no write lookup waits, no output register is full and
+the port has no other reason to close (see Latency and throughput).
 
 Remap entry
 -----------
