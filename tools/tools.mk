@@ -194,3 +194,8 @@ scan-sim:
 	poppy sim -f $(SCAN_DIR)/files.f --top rmc_scan_tb -nospecify --threads 8 > $(SCAN_DIR)/run.log 2>&1; \
 	status=$$?; grep "^SCAN" $(SCAN_DIR)/run.log | tail -20; \
 	[ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_DIR)/run.log
+
+# the proofs of a functional ECO patch (tools/eco_cut.sh), and what their stamp takes
+ECO_PROOF = bash tools/eco_cut.sh
+ECO_PROOF_FILES = tools/eco_cut.sh tools/eqcheck/eco.yaml tools/eqcheck/drop_ports.tcl
+ECO_PROOF_VERSION = $(shell eqcheck --version)
