@@ -1,9 +1,10 @@
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
+MODEL_SOURCE ?= model
 MODEL_THREADS := 4
 MODEL_NAMES := messages pipeline
 MODEL_CHECKERS := $(MODEL_NAMES:%=$(MODEL_BUILD)/%)
 
-$(MODEL_CHECKERS): $(MODEL_BUILD)/%: model/%.m model/model.mk
+$(MODEL_CHECKERS): $(MODEL_BUILD)/%: $(MODEL_SOURCE)/%.m model/model.mk
 	mkdir -p $(MODEL_BUILD)
 	rumur --threads $(MODEL_THREADS) --output $@.c $<
 	cc -O2 -mcx16 -pthread -o $@ $@.c
