@@ -19,8 +19,8 @@ max_rounds=${ECO_ROUNDS:-20}
 
 mkdir -p "$out"
 out=$(realpath "$out")
-rm -f "$out/patch.tcl" "$out/changed.txt" "$out/refuted.txt"
-touch "$out/changed.txt" "$out/refuted.txt"
+rm -f "$out/patch.tcl" "$out/changed.txt" "$out/refuted.txt" "$out/cut_points.txt"
+touch "$out/changed.txt" "$out/refuted.txt" "$out/cut_points.txt"
 liberty=$(printf "'%s'," "${libs[@]}")
 liberty=${liberty%,}
 lib_args=()
@@ -56,7 +56,7 @@ for round in $(seq 1 "$max_rounds"); do
   rm -rf "$work" && mkdir -p "$work/cut/in" "$work/patched/in"
   python3 scripts/eco_cut.py --new "$new" --routed "$routed" "${lib_args[@]}" --hold scan_en=0 \
     --prefix "$prefix" --tcl "$work/patch.tcl" --report "$work/report.txt" --cut "$work/cut.json" \
-    --netlist-out "$work/patched.v" --changed "$out/changed.txt" --refuted "$out/refuted.txt" \
+    --netlist-out "$work/patched.v" --changed "$out/changed.txt" --refuted "$out/refuted.txt" --cut-points "$out/cut_points.txt" \
     --proof-dir "$work/cut" "${witnesses[@]}" > "$work/eco_cut.log" 2>&1 || { cat "$work/eco_cut.log"; exit 1; }
   tail -1 "$work/eco_cut.log"
 
@@ -94,6 +94,12 @@ for round in $(seq 1 "$max_rounds"); do
     echo "patch proved in round $round"
     exit 0
   elif [ $status -eq 1 ]; then
+    # a point found changed again is cut without substitution
+    differences "$work/patched/report.json" | while read -r point; do
+      if grep -qxF "$point" "$out/changed.txt"; then
+        echo "$point" >> "$out/cut_points.txt"
+      fi
+    done
     differences "$work/patched/report.json" >> "$out/changed.txt"
     witnesses+=(--witness "$work/patched/report.json")
     echo "patched netlist differs at $(differences "$work/patched/report.json" | wc -l) points"
