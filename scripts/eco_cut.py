@@ -714,7 +714,8 @@ def main():
             reconnect.append((instance, pin, new_net))
 
     # An added register takes the clock of a routed register behind a clock
-    # gate of the same enable, in its own unit where there is one.
+    # gate of the same enable. Every such register is a candidate, those of
+    # its own unit first, and the layout stage picks one.
     clock_reference = {}
     routed_gate_of = {}
     for register, instance in routed.registers.items():
@@ -735,7 +736,7 @@ def main():
         if not candidates:
             problems.append(f'no routed register shares the clock gate of added register {register}')
             continue
-        clock_reference[register] = routed.registers[min(candidates)[1]]
+        clock_reference[register] = '{' + ' '.join(routed.registers[name] for _, name in sorted(candidates)) + '}'
 
     if problems:
         for problem in problems:
@@ -809,7 +810,8 @@ def main():
             body = ', '.join(f'.{pins[i]}({escape(pins[i + 1])})' for i in range(0, len(pins), 2))
             added.append(f'  {master} {name} ({body});')
         for instance, master, d_net, q_pin, q_net, reference in flops:
-            clock = routed.instances[reference][1]['CLK']
+            # any candidate gives the same clock enable
+            clock = routed.instances[reference.strip('{}').split()[0]][1]['CLK']
             added.append(f'  {master} \\{instance} (.CLK({escape(clock)}), .D({escape(d_net)}), '
                          f'.{q_pin}({escape(q_net)}));')
         close = text.rfind('endmodule')
