@@ -11,6 +11,7 @@ all: gds
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/table_clear/eco.mk
 
 # continuous integration
 test ci:
@@ -28,8 +29,13 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-signoff: gds
+# Release 1.1 and the table clear ECO of release 1.2, each with its own checks
+# and its own sign-off configuration.
+signoff: gds clear-gds
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory clear-own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/rmc || status=1; \
+	signoff run signoff/rmc_clear.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/rmc-clear || status=1; \
 	exit $$status

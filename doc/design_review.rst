@@ -3,8 +3,9 @@ Design review
 
 Each row is a fault found in the plan, with the case that shows it, its severity, the fix now
 in the design or the reason for none, and the runs that cover it. R1 to R13 come from the review
-of the plan before design work, C1 to C6 from the review of its revised form, and F1 to F4 from
-the findings on the first full pass of layout and sign-off. Bench runs are
+of the plan before design work, C1 to C6 from the review of its revised form, F1 to F4 from
+the findings on the first full pass of layout and sign-off, and E1 to E3 from the review of the
+plan of release 1.2, which adds the table clear as an ECO. Bench runs are
 named as in the testbench, and the protocol models are described in Protocol models. Results of
 synthesis and layout are kept in the run records, which give each run's figures. A row marked
 open names what no run covers yet, and why.
@@ -254,3 +255,34 @@ open names what no run covers yet, and why.
        holds the core and the die to these numbers.
      - CI floorplan check and its bad input, and the whole sign-off run, whose layout equals r4
        at every stage.
+   * - E1
+     - The port is closed behind a configuration packet by the request pipe's configuration
+       wait, which the top level's decode sets for operations 0 and 1 only. After a clear packet
+       at edge k, beats would still be taken at k+1 and k+2, and a read of a remapped page at
+       k+1 would look the old table up and be answered with its slice.
+     - serious
+     - Operation 2 joins the top level's packet decode, so the port closes at the packet's edge.
+       The end of the clear gives the configuration-done pulse, so buffer entries taken before
+       the clear stop combining.
+     - Bench runs ``config,clear_traffic`` (reads of a remapped page offered in each of the two
+       cycles after the packet, taken only at k+260, with no slice and status 0) and
+       ``remap,clear_held`` (a write after the clear to a line whose older write is held takes
+       a new entry), on the patched copy.
+   * - E2
+     - Copying whole fan-in cones of the changed registers (the buffer entries' same-table flags,
+       the skid's ready, the scrub's valid) copies the 24-entry address compare, the free-entry
+       count and the lookup arbitration: about 1,000 to 1,500 cells, a second load on the first
+       flop of r8's worst setup path, and a miss of the plan's own cells-added goal.
+     - serious
+     - The ECO cuts each changed cone at nets that the equivalence checker proves equal in both
+       netlists, and copies only the logic above the cut. The scrub's valid flag needs no
+       change, since a waiting scrub is always written in the cycle in which the clear starts.
+     - The ECO's cut proof and patch proof (``make clear-patch``), the ECO configuration's
+       ``frozen`` check and cells-added goal, and setup at SS on the ECO's final netlist.
+   * - E3
+     - Repair after the incremental route leaves the cells that it adds without wires, so
+       routing and LVS fail on opens.
+     - minor
+     - Repair runs inside the incremental global route, ahead of detailed routing, as the flow's
+       own ECO stage does.
+     - Sign-off routing and lvs on the ECO configuration.
