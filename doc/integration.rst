@@ -220,6 +220,13 @@ Configuration packet). After every reset the region bases must be written first,
 table entries that point into them. A base must not be changed while spare lines of its region may
 be cached. Two valid entries of one set must never hold the same tag.
 
+From release 1.2 a table clear (operation 2) writes every entry invalid in one packet, and
+leaves region bases, cache lines, buffered writes and reads in flight alone. It costs the
+request port 259 cycles or more: ``west_req_ready`` is low from the packet's edge until the
+clear has written its last set, and the next beat is taken at edge k+260 at the earliest for a
+clear taken at edge k (Interface and behaviour, Configuration packet). Returns, responses and
+replays go on meanwhile, so the front end need not stop reads in flight before a clear.
+
 The flip fields of a table entry write invert bits of the stored word after encoding, so that a
 test can plant a one-bit or a two-bit error. They must be zero in normal use. The block keeps its
 own copy of each entry's valid bit and tag hash from the packet's fields, so a planted error does

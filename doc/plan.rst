@@ -285,6 +285,15 @@ its own table write are done. An earlier write therefore never sees the new entr
 one always does. A one-bit error in a candidate way is corrected in row 2 and written back by a
 scrub write, which is dropped if a configuration write to that entry was taken after the lookup.
 
+Release 1.2 adds the table clear, operation 2, as an ECO on layout r8 (``eco/table_clear/``). The
+top level's packet decode takes operation 2 with operations 0 and 1, so the port closes at the
+packet's edge. The clear waits for the same lookups as a table write, then runs the remap unit's
+sequencer of the clear after reset, and its end gives the configuration-done pulse. A waiting
+scrub is written in the cycle in which the clear starts, ahead of its first set, so the clear
+overwrites it. The request port loses 259 cycles or more for each clear, against 2 or more for
+a table entry write or a region base write, which matters only to software that clears often:
+a clear every 10,000 cycles costs 2.6% of the request rate.
+
 Murphi models of the messages and of the pipelines (``model/messages.m`` and
 ``model/pipeline.m``, run by ``make model``) check ownership, data, order and deadlock at the
 smallest size at which requests collide.
