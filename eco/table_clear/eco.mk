@@ -103,7 +103,7 @@ clear-model: $(ECO_SRC)/design.json
 
 # the patched layout with the cells of the patch marked
 $(ECO_PNR)/layout.png: $(ECO_PNR)/6_final.def scripts/mark_cells.py
-	python3 scripts/mark_cells.py --def $< --out $@ --mark 'eco_clear_cell_*' --mark 'cfg.clear_pending_q*' \
+	python3 scripts/mark_cells.py --def $< --out $@ --mark 'eco_clear_*' --mark 'cfg.clear_pending_q*' \
 	  --mark 'cfg.clear_running_q*' $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeram_256x64.lef \
 	  fakeram7_64x256.lef)
 

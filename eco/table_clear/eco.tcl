@@ -105,6 +105,32 @@ foreach item $eco_cells {
   lappend created $inst
 }
 
+# New logic reads an input port through a buffer of its own, as the other
+# logic does behind its port buffers and hold cells.
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_loads [dict create]
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$iterm isInputSignal] && [llength [$net getBTerms]]} {
+      dict lappend port_loads [$net getName] $iterm
+    }
+  }
+}
+set index 0
+dict for {port_net iterms} $port_loads {
+  set buffered [odb::dbNet_create $block eco_clear_port_net_$index]
+  set buffer [odb::dbInst_create $block $port_buffer_master eco_clear_port_buffer_$index]
+  [$buffer findITerm A] connect [$block findNet $port_net]
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend created $buffer
+  incr index
+}
+
 # Added registers take the scan twin of their flop. Clock, scan enable and
 # chain place come once they are placed.
 set added_flops {}
