@@ -333,6 +333,17 @@ Synthesis and simulation runs have no layout figures.
      -
      -
      - r8
+   * - eco-clear
+     - 04e27cd
+     - release 1.2: table clear ECO on r8's final DEF, patch proved in round 8 (28 cells above
+       the cut, 2 flops, 2 substituted nets)
+     - +12.2 ps
+     - 0
+     - +10.2 ps
+     - none added to r8's 17
+     - 0
+     - 24,275 um² (17,335 cells, 6,940 macros), 7,525 hold buffers
+     - eco-clear
 
 Sign-off runs
 -------------
@@ -426,7 +437,19 @@ Sign-off runs
      - placement, power, goals
      - goals of release 1.1 passed (17,333 um², 36.17 mW); bench goals without figures, as the
        bench was not run (record r8)
+   * - SC1 (rmc-clear)
+     - eco-clear, first stage
+     - b1b3afc
+     - whole run, stopped after 38 minutes
+     - every check that ended passed but electrical: port_buffers failed on 5 request pins read
+       by the new decode with no buffer (record signoff-clear)
+   * - SC2 (rmc-clear)
+     - eco-clear
+     - 04e27cd
+     - whole run with ``--record``
+     - SIGNOFF PASS, 29 passed: setup +26.8 ps SS, hold +8.4 ps FF, frozen with 37 cells added,
+       22 removed, none moved, goals 12 of 12 (record signoff-clear)
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-release-1.1 (SR11), layout r8. Release 1.0 (commit d31eab0) keeps the file of run
+signoff-release-1.1 (SR11), layout r8, for ``rmc``, and those of run SC2 for ``rmc-clear``. Release 1.0 (commit d31eab0) keeps the file of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.

@@ -114,3 +114,7 @@ they drive.
 .. image:: ../doc/images/layout_clear.png
    :width: 300
    :alt: layout r8 with the table clear ECO, its cells marked
+
+The layout of this run passed the whole sign-off of ``rmc-clear`` in run SC2 (SIGNOFF PASS, 29
+checks; record signoff-clear), where the config-arrival path is the block's worst setup path at
++26.8 ps.
