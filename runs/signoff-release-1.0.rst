@@ -1,7 +1,7 @@
 Release run of release 1.0 (signoff-release-1.0, SR)
 ====================================================
 
-Release 1.0 is commit d31eab0, tagged ``v1.0``. The repository was cloned afresh at that commit,
+Release 1.0 is commit d31eab0 (no tag names it). The repository was cloned afresh at that commit,
 with an empty build folder, and built and signed off with one command::
 
     make signoff SIGNOFF_JOBS=4

@@ -1,7 +1,7 @@
 Release run of release 1.1 (signoff-release-1.1, SR11)
 ======================================================
 
-Release 1.1 is commit 1453711, tagged ``v1.1``: layout r8 (run record r8) with the derated
+Release 1.1 is commit 1453711 (no tag names it): layout r8 (run record r8) with the derated
 hand-off views. The repository was cloned afresh at that commit into a folder of its own, with an
 empty build folder, and built and signed off with one command::
 
