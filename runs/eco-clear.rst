@@ -105,9 +105,11 @@ The stage's own report (``6_final_eco.rpt``) shows the whole block, 121,484 cell
     antenna violations 0
     wiring faults 0
 
-It is not a metal-only ECO, since r8 has no spare cells. The picture marks the 35 cells of the
-patch (``make clear-image``, ``scripts/mark_cells.py``, which writes the file committed as
-``doc/images/layout_clear.png``): the pin buffers and two cells of the operation decode near the
+It is not a metal-only ECO, since r8 has no spare cells. The picture marks the 35 cells that the
+stage places; the 2 hold buffers of its repair, which make the frozen check's 37 added cells, are
+not marked, since the ECO report does not name them. The picture comes from ``make clear-image``
+(``scripts/mark_cells.py``, which writes the file committed as ``doc/images/layout_clear.png``).
+It shows the pin buffers and two cells of the operation decode near the
 request pins at the north-west, and the rest below the remap RAMs, beside the registers that
 they drive.
 

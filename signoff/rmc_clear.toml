@@ -113,7 +113,7 @@ figure = "cells_moved"
 max = 0
 
 # cells added at most twice the estimate from the cut cones: 28 cells copied
-# above the cut and the 2 added registers (record eco-r8-clear)
+# above the cut and the 2 added registers (record eco-clear)
 [[goal]]
 figure = "cells_added"
 max = 60
