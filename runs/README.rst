@@ -449,7 +449,15 @@ Sign-off runs
      - whole run with ``--record``
      - SIGNOFF PASS, 29 passed: setup +26.8 ps SS, hold +8.4 ps FF, frozen with 37 cells added,
        22 removed, none moved, goals 12 of 12 (record signoff-clear)
+   * - signoff-release-1.2 (SR12)
+     - r8 and eco-clear, rebuilt
+     - 3d2e78b
+     - all, both configurations, recorded (``make signoff``, six cores)
+     - SIGNOFF PASS for ``rmc`` (28 passed) and ``rmc-clear`` (29 passed), every file and
+       recorded figure equal to SR11's and SC2's, 4 h 00 min (record signoff-release-1.2)
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-release-1.1 (SR11), layout r8, for ``rmc``, and those of run SC2 for ``rmc-clear``. Release 1.0 (commit d31eab0) keeps the file of run
+signoff-release-1.1 (SR11), layout r8, for ``rmc``, and those of run SC2 for ``rmc-clear``.
+The release run signoff-release-1.2 (SR12) wrote both sets again with the same values, so the
+file is unchanged by it. Release 1.0 (commit d31eab0) keeps the file of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.

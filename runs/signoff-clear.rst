@@ -136,5 +136,6 @@ write data of the remap RAMs among them), as in SR11; the equiv check gave no su
 DRC deck ran on 98 of the die's 486 windows, and macro timing and power rest on typical views.
 
 SC2 ran in the main build folder and not from a clean clone, so it is not the release run of
-release 1.2. That run, one ``make signoff`` from a clean clone of the release commit that signs
-off ``rmc`` and ``rmc-clear`` together, is still to be made.
+release 1.2. That run, SR12, is one ``make signoff`` from a clean clone of commit 3d2e78b that
+signed off ``rmc`` and ``rmc-clear`` together, and it gave every recorded figure of SC2 (record
+signoff-release-1.2).
