@@ -36,8 +36,10 @@ SLVT share 5.78% (RVT 93,873, LVT 13,356 and SLVT 6,584 of 113,813 cells), the l
 with 128 of 128 items, 113,813 standard cells of 17,334.9 um² with 7,525 hold buffers, and the
 views check with 36 of 36 items.
 
-Every file that the release run built and that run SR11 or the ECO of run SC2 also built is
-identical to theirs, byte for byte (SHA-256, first 16 digits):
+The netlists, stage DEFs and GDS files that were compared are identical to those of SR11 and of
+the ECO that SC2 signed off, byte for byte (SHA-256, first 16 digits; the ECO's files were
+compared with the main build folder, from which SC2 read them, and r8's also with record
+signoff-release-1.1):
 
 ==================================  ==================  =====================================
 File                                SHA-256             Equal to
