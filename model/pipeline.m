@@ -6,6 +6,8 @@ const
   VALUES: 2;
   DEPTH: 2;
   REQUESTS: 3;
+  PACKETS: 2;
+  CLEAR_CYCLES: 2;
   WAITERS: TAGS + ENTRIES;
 
 type
@@ -127,6 +129,7 @@ type
     write_line: line_t;
     write_value: value_t;
     config: boolean;
+    table_clear: boolean;
     return_read: boolean;
     return_tag: tag_t;
     return_fill: boolean;
@@ -137,6 +140,8 @@ var
   input: input_t;
   rows: array [1..3] of beat_t;
   config_pending: boolean;
+  config_clear: boolean;
+  clear_left: 0..CLEAR_CYCLES;
   returns_row: array [1..2] of return_stage_t;
   pause: boolean;
 
@@ -160,7 +165,7 @@ var
   spare_dram: array [line_t] of value_t;
 
   requests_left: 0..REQUESTS;
-  config_left: 0..1;
+  config_left: 0..PACKETS;
   config_view: boolean;
   expect_line: array [line_t] of value_t;
   expect_slice: array [line_t] of value_t;
@@ -524,9 +529,11 @@ var forward_port: boolean;
     hold: boolean;
     updated: boolean;
     blocked: boolean;
+    clearing: boolean;
 begin
   forward_port := false;
   cache_port := false;
+  clearing := clear_left > 0;
   for c: cline_t do
     valid_before[c] := cache[c].state = CACHE_VALID;
   end;
@@ -540,6 +547,7 @@ begin
       entries[contexts[stage2.tag].source].pins := entries[contexts[stage2.tag].source].pins - 1;
       answer(stage2.tag, stage2.value, contexts[stage2.tag].remapped, stage2.slice);
     case RETURN_SLICE:
+      cover "slice answer during a clear" clearing;
       cache[contexts[stage2.tag].cline].readers := cache[contexts[stage2.tag].cline].readers - 1;
       answer(stage2.tag, stage2.value, true, stage2.slice);
       serve_waiters();
@@ -547,6 +555,7 @@ begin
       answer(stage2.tag, stage2.value, false, stage2.value);
     case RETURN_REPLAY:
       cover "read replayed" true;
+      cover "replay during a clear" clearing;
       contexts[stage2.tag].state := CONTEXT_ISSUED;
       send_read(stage2.tag, contexts[stage2.tag].line);
     else
@@ -566,6 +575,7 @@ begin
     cache_port := true;
     stage.slice := cache[contexts[stage.tag].cline].value;
   case RETURN_FILL:
+    cover "fill during a clear" clearing;
     cache_port := true;
     alias line: cache[stage.cline] do
       line.state := CACHE_VALID;
@@ -583,6 +593,7 @@ begin
   undefine stage;
   stage.kind := RETURN_NONE;
   if input.return_read then
+    cover "return taken during a clear" clearing;
     alias ret: read_returns[input.return_tag] do
       alias x: contexts_before[input.return_tag] do
         assert x.state = CONTEXT_ISSUED & x.line = ret.line "unexpected read return";
@@ -685,11 +696,13 @@ begin
   end;
   if !beat.write_valid & !beat.config then
     if write_back.valid & !write_back.slotted then
+      cover "write-back during a clear" clearing;
       write_back.slotted := true;
       beat.spare_write := true;
     elsif any_pending() & !forward_port then
       e := oldest_pending();
       cover "released write drains in a free slot" true;
+      cover "released write drains during a clear" clearing;
       entries[e].home := HOME_PIPE;
       beat.write_valid := true;
       beat.entry := e;
@@ -698,9 +711,17 @@ begin
   rows[3] := beat;
 
   -- request row 1: remap lookup of the read, deferred lookups on free macros, and
-  -- the configuration write once every earlier lookup is done
+  -- the configuration write or table clear once every earlier lookup is done
   beat := rows[1];
   lookup_free := true;
+  -- The walk over 256 sets is cut to CLEAR_CYCLES cycles. A longer walk only adds
+  -- cycles without a beat, and those are explored anyway.
+  if clear_left > 0 then
+    assert !beat.read_valid & !(exists o: entry_t do entries[o].used & entries[o].update = UPDATE_LOOKUP end)
+      "lookup while the table clear runs";
+    clear_left := clear_left - 1;
+    lookup_free := false;
+  end;
   if beat.read_valid then
     alias x: contexts[beat.tag] do
       x.remapped := page_before;
@@ -710,9 +731,24 @@ begin
       end;
     end;
   end;
+  -- The clear takes the page out at its first cycle, the earliest that any set can
+  -- go, so that a lookup still owed from before the packet would see it gone.
   if config_pending & !(exists o: entry_t do entries[o].used & entries[o].update = UPDATE_LOOKUP end) then
-    page_valid := !page_valid;
+    cover "read in flight across two packets"
+      exists t: tag_t do contexts[t].state != CONTEXT_FREE & contexts[t].remapped != page_valid end;
+    if config_clear then
+      cover "table clear of a remapped page" page_valid;
+      cover "remapped read in flight at a clear"
+        exists t: tag_t do contexts[t].state != CONTEXT_FREE & !contexts[t].forwarded & contexts[t].remapped end;
+      cover "slice update owed at a clear"
+        exists o: entry_t do entries[o].used & entries[o].update != UPDATE_DONE end;
+      page_valid := false;
+      clear_left := CLEAR_CYCLES;
+    else
+      page_valid := !page_valid;
+    end;
     config_pending := false;
+    config_clear := false;
     lookup_free := false;
   end;
   lookups := 0;
@@ -726,6 +762,7 @@ begin
     end;
     assert page_before = entries[e].expect_remapped "deferred lookup saw the wrong table";
     cover "deferred lookup" true;
+    cover "deferred lookup before a clear" config_pending & config_clear;
     if page_before then
       entries[e].update := UPDATE_READY;
     else
@@ -746,7 +783,14 @@ begin
     cover "configuration packet" true;
     beat.config := true;
     config_pending := true;
-    config_view := !config_view;
+    config_clear := input.table_clear;
+    if input.table_clear then
+      cover "table clear" true;
+      cover "table clear behind another packet" config_left < PACKETS;
+      config_view := false;
+    else
+      config_view := !config_view;
+    end;
     config_left := config_left - 1;
     for o: entry_t do
       if entries[o].used then
@@ -787,6 +831,7 @@ begin
     if combinable(input.write_line) then
       cover "write combined" true;
       alias entry: entries[youngest(input.write_line)] do
+        assert entry.expect_remapped = config_view "write combined into an entry of another table";
         entry.value := input.write_value;
         for t: tag_t do
           if contexts[t].state != CONTEXT_FREE & contexts[t].line = input.write_line & !contexts[t].forwarded then
@@ -802,6 +847,9 @@ begin
       end;
       if buffered(input.write_line) then
         cover "superseded" true;
+        cover "write kept from a remapped entry of the old table"
+          entries[youngest(input.write_line)].decided & entries[youngest(input.write_line)].home = HOME_HELD
+          & entries[youngest(input.write_line)].pins = 0 & entries[youngest(input.write_line)].expect_remapped & !config_view;
         entries[youngest(input.write_line)].superseded := true;
       end;
       alias entry: entries[e] do
@@ -852,6 +900,7 @@ begin
       if cache_port then
         blocked := true;
       else
+        cover "slice update during a clear" clearing;
         alias entry: entries[o] do
           assert !has_older_reads(o) "slice written before an older read was answered";
           alias line: cache[entry.cline] do
@@ -958,7 +1007,7 @@ function quiescent(): boolean;
 begin
   return (forall t: tag_t do contexts[t].state = CONTEXT_FREE end)
     & (forall e: entry_t do !entries[e].used end)
-    & !write_back.valid & !config_pending
+    & !write_back.valid & !config_pending & clear_left = 0
     & (forall c: cline_t do cache[c].state != CACHE_FILLING end)
     & (forall r: 1..3 do is_bubble(rows[r]) end)
     & returns_row[1].kind = RETURN_NONE & returns_row[2].kind = RETURN_NONE
@@ -997,11 +1046,12 @@ begin
   end;
 end;
 
--- the request port takes no beat while a configuration write is waiting, and makes
--- a bubble when spare work waits and no free slot is on its way
+-- the request port takes no beat while a configuration write is waiting or the
+-- table clear runs, and makes a bubble when spare work waits and no free slot is
+-- on its way
 function port_open(): boolean;
 begin
-  return !config_pending & !(rows[1].config)
+  return !config_pending & !(rows[1].config) & clear_left = 0
     & !(pending_work() & !(exists r: 1..2 do is_bubble(rows[r]) end));
 end;
 
@@ -1018,6 +1068,8 @@ begin
     rows[r].spare_write := false;
   end;
   config_pending := false;
+  config_clear := false;
+  clear_left := 0;
   for r: 1..2 do
     undefine returns_row[r];
     returns_row[r].kind := RETURN_NONE;
@@ -1061,7 +1113,7 @@ begin
     slice_known[l] := true;
   end;
   requests_left := REQUESTS;
-  config_left := 1;
+  config_left := PACKETS;
 end;
 end;
 
@@ -1074,6 +1126,7 @@ begin
   input.read_valid := false;
   input.write_valid := false;
   input.config := false;
+  input.table_clear := false;
   input.return_read := false;
   input.return_fill := false;
 end;
@@ -1131,6 +1184,16 @@ begin
   cycle();
 end;
 
+rule "cycle, table clear"
+  east_room() & port_open() & config_left > 0
+==>
+begin
+  clear_input();
+  input.config := true;
+  input.table_clear := true;
+  cycle();
+end;
+
 rule "cycle, no beat"
   east_room()
 ==>
@@ -1169,7 +1232,7 @@ rule "next run"
 ==>
 begin
   requests_left := REQUESTS;
-  config_left := 1;
+  config_left := PACKETS;
 end;
 
 -- scheduler

@@ -98,8 +98,8 @@ module rmc
   assign west_req_ready = west_ready;
   assign west_wr_ready = west_ready;
 
-  // a table or base packet taken at this edge closes the port from the next cycle
-  assign config_arrival = west_req_valid & west_ready & (west_req_data[KIND_LSB +: 2] == KIND_CONFIG) & (west_req_data[OP_LSB + 1 +: 3] == 3'd0);
+  // a table, base or clear packet taken at this edge closes the port from the next cycle
+  assign config_arrival = west_req_valid & west_ready & (west_req_data[KIND_LSB +: 2] == KIND_CONFIG) & (west_req_data[OP_LSB +: 4] <= OP_CLEAR);
 
   // east skid
   logic return_valid;
@@ -232,6 +232,7 @@ module rmc
   logic [63:0] table_write_word;
   logic table_write_valid;
   logic [1:0] table_write_hash;
+  logic table_clear_request;
 
   rmc_cfg cfg (
     .clk(clk),
@@ -249,6 +250,7 @@ module rmc
     .table_write_word(table_write_word),
     .table_write_valid(table_write_valid),
     .table_write_hash(table_write_hash),
+    .table_clear_request(table_clear_request),
     .region_base(region_base)
   );
 
@@ -293,6 +295,7 @@ module rmc
     .table_write_word(table_write_word),
     .table_write_valid(table_write_valid),
     .table_write_hash(table_write_hash),
+    .table_clear_request(table_clear_request),
     .clear_done(clear_done),
     .read_result_valid(result_valid),
     .read_result_probe(read_probe),

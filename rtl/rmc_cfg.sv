@@ -18,6 +18,7 @@ module rmc_cfg
   output logic [63:0] table_write_word,
   output logic table_write_valid,
   output logic [1:0] table_write_hash,
+  output logic table_clear_request,
 
   output logic [3:0][ADDR_W-1:0] region_base
 );
@@ -28,15 +29,40 @@ module rmc_cfg
   logic is_config;
   logic is_table;
   logic is_base;
+  logic is_clear;
 
   assign is_config = kind == KIND_CONFIG;
   assign is_table = is_config & (op == OP_TABLE);
   assign is_base = is_config & (op == OP_BASE);
+  assign is_clear = is_config & (op == OP_CLEAR);
 
   // packet held until the lookups of earlier writes are done
   logic table_pending_q;
   logic base_pending_q;
   logic [52:0] packet_q;
+
+  // A table clear waits for the same lookups, then runs the remap unit's clear
+  // sequencer. It has taken effect once the sequencer has written its last set.
+  logic clear_pending_q;
+  logic clear_running_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_pending_q <= 1'b0;
+      clear_running_q <= 1'b0;
+    end
+    else if (advance) begin
+      if (take && is_clear) begin
+        clear_pending_q <= 1'b1;
+      end
+      else if (config_idle) begin
+        clear_pending_q <= 1'b0;
+      end
+      clear_running_q <= clear_pending_q ? config_idle : (clear_running_q & ~config_idle);
+    end
+  end
+
+  assign table_clear_request = clear_pending_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -65,10 +91,10 @@ module rmc_cfg
     end
   end
 
-  assign done = (table_pending_q | base_pending_q) & config_idle;
+  assign done = (table_pending_q | base_pending_q | clear_running_q) & config_idle;
 
   // the port takes no beat behind a packet until it has taken effect
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && (table_pending_q || base_pending_q)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(take && (table_pending_q || base_pending_q || clear_pending_q || clear_running_q)));
 
   // table entry, encoded and then flipped
   logic [TAG_W-1:0] entry_tag;

@@ -38,6 +38,7 @@ package rmc_pkg;
   localparam logic [1:0] KIND_CONFIG = 2'd1;
   localparam logic [3:0] OP_TABLE = 4'd0;
   localparam logic [3:0] OP_BASE = 4'd1;
+  localparam logic [3:0] OP_CLEAR = 4'd2;
 
   // table entry packet
   localparam int CFG_SET_LSB = 0;

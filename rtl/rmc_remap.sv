@@ -33,6 +33,7 @@ module rmc_remap
   input logic [63:0] table_write_word,
   input logic table_write_valid,
   input logic [1:0] table_write_hash,
+  input logic table_clear_request,
   output logic clear_done,
 
   // read lookup result
@@ -240,7 +241,9 @@ module rmc_remap
     end
   end
 
-  // clear after reset
+  // clear after reset, and the table clear of a configuration packet
+  // The set count wraps to 0 at the end of each clear, so a table clear starts
+  // from set 0 as the clear after reset does.
   logic clear_active_q;
   logic [SET_W-1:0] clear_set_q;
 
@@ -254,6 +257,9 @@ module rmc_remap
       if (clear_set_q == SET_W'(SETS - 1)) begin
         clear_active_q <= 1'b0;
       end
+    end
+    else if (advance && table_clear_request && config_idle) begin
+      clear_active_q <= 1'b1;
     end
   end
 
@@ -421,6 +427,10 @@ module rmc_remap
       end
     end
   end
+
+  // A table clear starts only with no lookup in flight, so a waiting scrub is
+  // written in that cycle, ahead of the clear's first set, and never after it.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $fell(clear_active_q) |-> !scrub_valid_q);
 
   // a table write after the lookup takes the place of the scrub for its way
   always_ff @(posedge clk) begin
