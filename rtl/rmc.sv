@@ -255,6 +255,8 @@ module rmc
   );
 
   // remap table
+  logic remapped_idle;
+  logic slices_idle;
   logic lookup_needed;
   logic result_valid;
   logic [READ_TAG_W-1:0] result_tag;
@@ -288,6 +290,7 @@ module rmc
     .write_entry(write_entry),
     .fill_entry(fill_entry),
     .fill_addr(fill_addr),
+    .traffic_idle(remapped_idle & slices_idle),
     .config_idle(config_idle),
     .table_write_request(table_write_request),
     .table_write_set(table_write_set),
@@ -372,7 +375,8 @@ module rmc
     .wait_cache_tag(wait_head_cache_tag),
     .grant_valid(grant_valid),
     .grant_tag(grant_tag),
-    .grant_line(grant_line)
+    .grant_line(grant_line),
+    .remapped_idle(remapped_idle)
   );
 
   // write-combining buffer
@@ -460,7 +464,8 @@ module rmc
     .update_slice_read(update_slice_read),
     .update_slice_entry(update_slice_entry),
     .update_done(update_done),
-    .update_done_entry(update_done_entry)
+    .update_done_entry(update_done_entry),
+    .slices_idle(slices_idle)
   );
 
   // check-symbol cache
@@ -479,8 +484,8 @@ module rmc
   logic [CACHE_LINE_W-1:0] reader_done_line;
 
   // a spare return taken at this edge pauses the return port for its second fill word,
-  // unless the drain after reset drops it
-  assign spare_arrival = east_ret_valid & east_ready & east_ret_tag[ETAG_SPARE_BIT] & drained_next;
+  // unless it is dropped
+  assign spare_arrival = east_ret_valid & east_ready & ~east_ret_tag[ETAG_RESERVED_BIT] & east_ret_tag[ETAG_SPARE_BIT] & drained_next;
 
   rmc_csc #(
     .ENTRY_W(ENTRY_W)

@@ -628,14 +628,15 @@ module rmc_csc
   assign front_move = front_ready & (back_state_q == BACK_IDLE);
   assign front_same = front_valid_q & (front_tag_q == back_tag_q) & (front_slice_q[2] == back_slice_q[2]);
   assign back_claimed = claim_valid_q & (claim_line_q == back_line_q);
-  assign front_join = front_same & ~front_waiting_q & (back_state_q == BACK_OPEN) & ~forward_busy & ~back_claimed;
+  assign front_join = front_same & ~front_waiting_q & (back_state_q == BACK_OPEN) & ~forward_busy & ~back_claimed & ~member_q[front_slice_q[1:0]];
   assign update_take = update_valid & (~front_valid_q | front_move);
 
-  // updates of the open word join it straight from the buffer
+  // Updates of the open word join it straight from the buffer. An update of a slot that
+  // already has a member waits for the next word, so that no member loses its done report.
   assign word_open = back_state_q == BACK_OPEN;
   assign word_tag = back_tag_q;
   assign word_half = back_slice_q[2];
-  assign join_take = word_open & join_valid & ~(front_same & ~front_waiting_q) & ~forward_busy & ~back_claimed;
+  assign join_take = word_open & join_valid & ~member_q[join_slice] & ~(front_same & ~front_waiting_q) & ~forward_busy & ~back_claimed;
   assign join_go = front_join | join_take;
   assign joiner = front_join ? front_entry_q : join_entry;
   assign joiner_slice = front_join ? front_slice_q[1:0] : join_slice;

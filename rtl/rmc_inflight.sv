@@ -50,7 +50,8 @@ module rmc_inflight
   output logic [CACHE_TAG_W-1:0] wait_cache_tag,
   input logic grant_valid,
   input logic [READ_TAG_W-1:0] grant_tag,
-  input logic [CACHE_LINE_W-1:0] grant_line
+  input logic [CACHE_LINE_W-1:0] grant_line,
+  output logic remapped_idle
 );
 
   logic advance;
@@ -74,6 +75,33 @@ module rmc_inflight
     end
   end
 
+  logic [READS-1:0] remapped_next;
+
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      remapped_next[r] = remapped_q[r];
+      if (result_valid && result_tag == READ_TAG_W'(r)) begin
+        remapped_next[r] = result_remapped;
+      end
+      if (answer_valid && answer_tag == READ_TAG_W'(r)) begin
+        remapped_next[r] = 1'b0;
+      end
+      if (take && read_valid && read_tag == READ_TAG_W'(r)) begin
+        remapped_next[r] = 1'b0;
+      end
+    end
+  end
+
+  // no read in flight that takes its slice from a spare line, for a configuration packet
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remapped_idle <= 1'b1;
+    end
+    else if (advance) begin
+      remapped_idle <= remapped_next == '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cam_q <= '0;
@@ -89,8 +117,8 @@ module rmc_inflight
           blocking_q[r] <= 1'b1;
           entry_q[r] <= write_entry;
         end
+        remapped_q[r] <= remapped_next[r];
         if (result_valid && result_tag == READ_TAG_W'(r)) begin
-          remapped_q[r] <= result_remapped;
           uncorrectable_q[r] <= result_uncorrectable;
           has_line_q[r] <= result_has_line;
           slot_q[r] <= result_has_line ? POINTER_W'(result_line) : result_pointer;
@@ -103,7 +131,6 @@ module rmc_inflight
           cam_q[r] <= 1'b0;
           blocking_q[r] <= 1'b0;
           forward_q[r] <= 1'b0;
-          remapped_q[r] <= 1'b0;
           uncorrectable_q[r] <= 1'b0;
           has_line_q[r] <= 1'b0;
         end
@@ -112,7 +139,6 @@ module rmc_inflight
           blocking_q[r] <= read_blocks;
           forward_q[r] <= read_forward;
           entry_q[r] <= read_forward ? read_entry : write_entry;
-          remapped_q[r] <= 1'b0;
           uncorrectable_q[r] <= 1'b0;
           has_line_q[r] <= 1'b0;
         end

@@ -26,6 +26,7 @@ module rmc_remap
   input logic [1:0][ADDR_W-1:SET_LSB] fill_addr,
 
   // configuration
+  input logic traffic_idle,
   output logic config_idle,
   input logic table_write_request,
   input logic [SET_W-1:0] table_write_set,
@@ -284,6 +285,7 @@ module rmc_remap
   // uses in that cycle. The clear and a table write run only while no lookup is in flight.
   logic l2_busy;
   logic l3_busy;
+  logic l4_remapped;
   logic table_go;
   logic scrub_go;
   logic [WAYS-1:0] read_use;
@@ -291,8 +293,10 @@ module rmc_remap
   logic [WAYS-1:0] scrub_use;
   logic [WAYS-1:0] table_use;
 
-  // a configuration packet waits for every lookup of earlier slots
-  assign config_idle = ~clear_active_q & (count_q == '0) & (slot_valid_q == '0) & ~l1_push_q & ~l1_read_valid_q & ~l2_busy & ~l3_busy;
+  // A configuration packet waits for every lookup of earlier slots. It also waits until the
+  // earlier remapped reads are answered and the slice updates of earlier writes are written,
+  // since a new pointer can give their spare line to another page.
+  assign config_idle = traffic_idle & ~l4_remapped & ~clear_active_q & (count_q == '0) & (slot_valid_q == '0) & ~l1_push_q & ~l1_read_valid_q & ~l2_busy & ~l3_busy;
   assign table_go = table_write_request & config_idle;
   assign read_use = l1_read_valid_q ? l1_read_cand_q : '0;
   assign table_use = table_go ? (WAYS'(1) << table_write_way) : '0;
@@ -679,6 +683,8 @@ module rmc_remap
     end
   end
 
+  // a remapped result in the last station, which the idle flags see only from the next cycle
+  assign l4_remapped = (l4_read_valid_q & l4_read_remapped_q) | (|(l4_deferred_valid_q & l4_deferred_remapped_q));
   assign read_result_valid = l4_read_valid_q;
   assign read_result_probe = l4_read_probe_q;
   assign read_result_tag = l4_read_tag_q;

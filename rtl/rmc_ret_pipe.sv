@@ -68,7 +68,7 @@ module rmc_ret_pipe
 
   // The port is paused ahead of a second fill word, and a return meets its own lookup
   // in row 0 only behind a hold, so a return waits here only after a hold.
-  assign race = ~return_tag[ETAG_SPARE_BIT] & lookup_valid & (lookup_tag == return_tag[READ_TAG_W-1:0]);
+  assign race = ~return_tag[ETAG_RESERVED_BIT] & ~return_tag[ETAG_SPARE_BIT] & lookup_valid & (lookup_tag == return_tag[READ_TAG_W-1:0]);
   assign take = return_valid & ~second_fill & ~race;
   assign keep = drained & ~return_tag[ETAG_RESERVED_BIT];
   assign read_return = take & keep & ~return_tag[ETAG_SPARE_BIT];

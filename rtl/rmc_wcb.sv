@@ -75,7 +75,8 @@ module rmc_wcb
   input logic update_slice_read,
   input logic [ENTRY_W-1:0] update_slice_entry,
   input logic update_done,
-  input logic [ENTRY_W-1:0] update_done_entry
+  input logic [ENTRY_W-1:0] update_done_entry,
+  output logic slices_idle
 );
 
   localparam logic [1:0] OWN = 2'd0;
@@ -141,7 +142,7 @@ module rmc_wcb
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       pinned[e] = pin_q[e] != '0;
-      slice_done[e] = ~lookup_q[e] & ~update_q[e];
+      slice_done[e] = ~lookup_q[e] & ~update_q[e] & ~wait_slice_q[e];
       combinable[e] = (state_q[e] == HELD) & ~pinned[e] & same_table_q[e];
       holding[e] = (state_q[e] == HELD) | (state_q[e] == READY);
       waiting[e] = state_q[e] != DONE;
@@ -294,33 +295,24 @@ module rmc_wcb
     end
   end
 
-  // events seen by younger entries of the same line one cycle later
+  // drains seen by younger entries of the same line one cycle later
   logic drain_event_q;
   logic [ENTRY_W-1:0] drain_event_entry_q;
-  logic [2:0] slice_event_q;
-  logic [2:0][ENTRY_W-1:0] slice_event_entry_q;
   logic drain_now;
   logic [ENTRY_W-1:0] drain_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_event_q <= 1'b0;
-      slice_event_q <= '0;
     end
     else if (advance) begin
       drain_event_q <= drain_now;
-      slice_event_q[0] <= deferred_result_valid[0] & ~deferred_result_remapped[0];
-      slice_event_q[1] <= deferred_result_valid[1] & ~deferred_result_remapped[1];
-      slice_event_q[2] <= update_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       drain_event_entry_q <= drain_entry;
-      slice_event_entry_q[0] <= deferred_result_entry[0];
-      slice_event_entry_q[1] <= deferred_result_entry[1];
-      slice_event_entry_q[2] <= update_done_entry;
     end
   end
 
@@ -424,10 +416,13 @@ module rmc_wcb
   end
 
   // entries
-  // A lookup that finds the page not remapped frees its entry in the cycle of its result.
+  // A lookup that finds the page not remapped frees its entry in the cycle of its result,
+  // unless an older update of its line is still pending.
   logic [ENTRIES-1:0] pin_up;
   logic [ENTRIES-1:0] pin_down;
   logic [ENTRIES-1:0] lookup_clean;
+  logic [ENTRIES-1:0] older_done;
+  logic [ENTRIES-1:0] update_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -437,6 +432,49 @@ module rmc_wcb
       for (int r = 0; r < 2; r++) begin
         lookup_clean[e] = lookup_clean[e] | (deferred_result_valid[r] & ~deferred_result_remapped[r] & (deferred_result_entry[r] == ENTRY_W'(e)));
       end
+    end
+  end
+
+  // An entry keeps its slice state after it is freed until it is allocated again, and it is
+  // freed only once its slice is done, so a younger entry always sees the done state of its
+  // older entry before the older entry can be reused.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      older_done[e] = 1'b0;
+      for (int o = 0; o < ENTRIES; o++) begin
+        if (older_q[e] == ENTRY_W'(o)) begin
+          older_done[e] = slice_done[o];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      update_next[e] = update_q[e];
+      if (take && write_new && free_onehot[e]) begin
+        update_next[e] = 1'b0;
+      end
+      else begin
+        for (int r = 0; r < 2; r++) begin
+          if (deferred_result_valid[r] && deferred_result_entry[r] == ENTRY_W'(e)) begin
+            update_next[e] = deferred_result_remapped[r];
+          end
+        end
+        if (update_done && update_done_entry == ENTRY_W'(e)) begin
+          update_next[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // no slice update of an earlier write pending, for a configuration packet
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slices_idle <= 1'b1;
+    end
+    else if (advance) begin
+      slices_idle <= update_next == '0;
     end
   end
 
@@ -455,7 +493,7 @@ module rmc_wcb
         logic allocate;
         logic free;
         allocate = take & write_new & free_onehot[e];
-        free = valid_q[e] & (state_q[e] == DONE) & ~pinned[e] & ~update_q[e] & (~lookup_q[e] | lookup_clean[e]) & ~(take & read_valid & read_hit[e]);
+        free = valid_q[e] & (state_q[e] == DONE) & ~pinned[e] & ~update_q[e] & ~wait_slice_q[e] & (~lookup_q[e] | lookup_clean[e]) & ~(take & read_valid & read_hit[e]);
 
         if (allocate) begin
           valid_q[e] <= 1'b1;
@@ -527,10 +565,8 @@ module rmc_wcb
           if (drain_event_q && drain_event_entry_q == older_q[e]) begin
             wait_drain_q[e] <= 1'b0;
           end
-          for (int s = 0; s < 3; s++) begin
-            if (slice_event_q[s] && slice_event_entry_q[s] == older_q[e]) begin
-              wait_slice_q[e] <= 1'b0;
-            end
+          if (older_done[e]) begin
+            wait_slice_q[e] <= 1'b0;
           end
 
           // forwards
@@ -542,10 +578,10 @@ module rmc_wcb
           end
 
           // slice
+          update_q[e] <= update_next[e];
           for (int r = 0; r < 2; r++) begin
             if (deferred_result_valid[r] && deferred_result_entry[r] == ENTRY_W'(e)) begin
               lookup_q[e] <= 1'b0;
-              update_q[e] <= deferred_result_remapped[r];
               pointer_q[e] <= deferred_result_pointer[r];
             end
           end
@@ -553,7 +589,6 @@ module rmc_wcb
             updating_q[e] <= 1'b1;
           end
           if (update_done && update_done_entry == ENTRY_W'(e)) begin
-            update_q[e] <= 1'b0;
             updating_q[e] <= 1'b0;
           end
         end
