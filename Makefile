@@ -11,11 +11,29 @@ all: gds
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include eco/table_clear/eco.mk
 
 # continuous integration
 test ci:
 	bash scripts/ci.sh
+
+# the own testbench: the locked bench files with the project's own tests and the
+# reference model of the table clear, patched in a copy
+BENCH_BUILD = $(BUILD)/bench
+BENCH_PATCHED = tb/rmc_tb.sv tb/rmc_ref_pkg.sv
+BENCH_INPUTS = $(BENCH_PATCHED) tb/own/bench.patch tb/own/runs.txt design.json scripts/bench_design.py
+
+.PHONY: bench-source
+$(BENCH_BUILD)/source.sha256: FORCE
+	$(call content_stamp,$(BENCH_INPUTS),)
+
+$(BENCH_BUILD)/design.json: $(BENCH_BUILD)/source.sha256
+	rm -rf $(BENCH_BUILD)/tb $@ && mkdir -p $(BENCH_BUILD)
+	cp --parents $(BENCH_PATCHED) $(BENCH_BUILD)/
+	patch -s -p1 -d $(BENCH_BUILD) < tb/own/bench.patch
+	python3 scripts/bench_design.py --design design.json --source $(BENCH_BUILD) --patched $(BENCH_PATCHED) \
+	  --runs tb/own/runs.txt --out $@
+
+bench-source: $(BENCH_BUILD)/design.json
 
 # full sign-off: the layout to GDS, the project's own checks, then every check
 # of the sign-off command. Each own check runs even when another fails.
@@ -29,13 +47,8 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Release 1.1 and the table clear ECO of release 1.2, each with its own checks
-# and its own sign-off configuration.
-signoff: gds clear-gds
+signoff: gds bench-source
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory clear-own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(BUILD)/signoff/rmc || status=1; \
-	signoff run signoff/rmc_clear.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  --out $(BUILD)/signoff/rmc-clear || status=1; \
 	exit $$status

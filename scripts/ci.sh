@@ -51,14 +51,10 @@ collect() {
   count "$name" $?
 }
 
-# function: lock, sources, testbench, coverage, mutants
+# function: lock, sources, the own testbench, coverage, mutants
+step bench-source make bench-source
 background function signoff run signoff/rmc.toml -j 6 --only lock,design,bench,coverage,mutants \
   --out "$out/signoff-function"
-
-# function of release 1.2's table clear: lock, sources and testbench of the patched copy
-step clear-source make clear-source
-background function-clear signoff run signoff/rmc_clear.toml -j 4 --only lock,design,bench \
-  --out "$out/signoff-function-clear"
 
 # the two mutants that the bench cannot catch, proved to change no transfer, and each proof
 # seen to fail on a mutation that does
@@ -104,7 +100,6 @@ step formal-skid-bad-input bash -c "{ tests/formal/prove.sh skid $out/formal/ski
   tests/cases/formal/skid_not_equivalent.sed; test \$? -eq 1; } && grep -q 'counterexample trace \[basecase\]' $out/formal/skid-bad/skid.log"
 collect formal-skid
 collect function
-collect function-clear
 
 echo "ci:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -1,5 +1,6 @@
 include = "signoff/rmc.limits.toml"
-design = "design.json"
+# the design with the own testbench (make bench-source)
+design = "$build/bench/design.json"
 patience = 8
 
 [vars]
