@@ -51,6 +51,21 @@ set input_register_pins [dict values $input_register_clocks]
 puts "cts: [llength $input_register_pins] registers behind the input ports, clocked $input_register_lead ps early"
 set_clock_latency [expr {-$input_register_lead}] $input_register_pins
 
+# registers in front of the output ports
+set output_ports [get_ports -filter "direction == output" {west_* east_*}]
+set output_register_pins {}
+foreach pin [all_fanin -to $output_ports -startpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {[dict exists $flop_names $name] && ![dict exists $input_register_clocks $name]} {
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin lib_pin_name] eq "CLK"} {
+        lappend output_register_pins $cell_pin
+      }
+    }
+  }
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew {*}$cts_options
 
@@ -212,6 +227,48 @@ set hook [file join $::env(PNR_HOOK_DIR) pnr_cts.tcl]
 if {[file exists $hook]} {
   source $hook
 }
+# The clock check bounds every port register to 47.05 ps of the mean. A port
+# register that the tree clocks far from its aim moves onto the ungated tree
+# net near it whose arrival comes nearest that aim.
+proc move_port_register {pin aim tree_nets arrivals} {
+  set arrival [clock_arrival $pin slow]
+  if {$arrival eq ""} {
+    return 0
+  }
+  if {abs($arrival - $aim) <= $::port_clock_tolerance} {
+    return 0
+  }
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![dict exists $arrivals $net]} {
+    puts [format "cts: %s clocked %+.1f ps from its aim behind a clock gate, left" $name [expr {$arrival - $aim}]]
+    return 0
+  }
+  lassign [$iterm getAvgXY] found x y
+  set feed [best_feed $tree_nets $arrivals $x $y [expr {$arrival - [dict get $arrivals $net]}] $aim]
+  if {$feed eq "" || $feed eq $net} {
+    return 0
+  }
+  $iterm disconnect
+  $iterm connect $feed
+  puts [format "cts: %s clocked %+.1f ps from its aim, moved to %s" $name [expr {$arrival - $aim}] [$feed getName]]
+  return 1
+}
+
+estimate_parasitics -placement
+set tree_nets [ungated_tree_nets $clock_net]
+set arrivals [net_arrivals $tree_nets]
+set target [mean_arrival $flop_pins slow]
+set moved 0
+foreach pin $input_register_pins {
+  incr moved [move_port_register $pin [expr {$target - $input_register_lead}] $tree_nets $arrivals]
+}
+foreach pin $output_register_pins {
+  incr moved [move_port_register $pin $target $tree_nets $arrivals]
+}
+puts "cts: $moved port registers moved onto another tree net"
+
 # Scan chains in the order of the tree's leaves, once the tree is evened
 # out, so that setup and hold repair see the final links.
 set reorder [reorder_scan_chains $block $chain_count $scan_in_port $scan_out_port \

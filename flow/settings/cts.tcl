@@ -29,3 +29,7 @@ set macro_feed_weight 0.2
 # check keeps every port register within 47.05 ps (5% of the period) of
 # the mean at each corner.
 set input_register_lead 30
+
+# how far a port register may be clocked from its aim before it moves to
+# another tree net, in ps at the slow corner
+set port_clock_tolerance 20
