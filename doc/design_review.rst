@@ -4,8 +4,9 @@ Design review
 Each row is a fault found in the plan, with the case that shows it, its severity, the fix now
 in the design or the reason for none, and the runs that cover it. R1 to R13 come from the review
 of the plan before design work, C1 to C6 from the review of its revised form, F1 to F4 from
-the findings on the first full pass of layout and sign-off, and E1 to E3 from the review of the
-plan of release 1.2, which adds the table clear as an ECO. Bench runs are
+the findings on the first full pass of layout and sign-off, E1 to E3 from the review of the
+plan of release 1.2, which adds the table clear as an ECO, and G1 to G4 from simulation of
+release 1.2 at the block's ports. Bench runs are
 named as in the testbench, and the protocol models are described in Protocol models. Results of
 synthesis and layout are kept in the run records, which give each run's figures. A row marked
 open names what no run covers yet, and why.
@@ -286,3 +287,37 @@ open names what no run covers yet, and why.
      - Repair runs inside the incremental global route, ahead of detailed routing, as the flow's
        own ECO stage does.
      - Sign-off routing and lvs on the ECO configuration.
+   * - G1
+     - A write waited only for the newest buffered write of its line. A write whose page had no
+       valid entry counted as slice-done and was freed while it still waited for an older
+       update, so the next write of the line could update its slot first.
+     - serious
+     - An entry's slice is done only when its own lookup and update are done and it no longer
+       waits, and it is not freed before. A younger entry reads that state in every cycle.
+     - Bench run ``update_order,victim_order,slice_chain`` (held writes taken after the
+       sequence, and the slice of the newest write).
+   * - G2
+     - An update that joined the open cache word in a slot that already had a member replaced
+       that member, which was never reported done, so its buffer entry was never freed.
+     - serious
+     - An update of an occupied slot waits for the next word.
+     - Bench runs ``update_order,victim_order,slice_chain`` and
+       ``config,clear_traffic,pointer_handoff`` (held writes after the pointer moved).
+   * - G3
+     - A configuration packet waited only for lookups. A pointer taken from a page by an invalid
+       entry, another pointer or a clear and given to another page let that page's writes
+       update slots that earlier reads and updates of the old page still used.
+     - serious
+     - The packet also waits until earlier reads of remapped pages are answered, earlier slice
+       updates are written and no remapped result is in the last lookup station (Interface and
+       behaviour, Configuration packet, gives the port-closed time).
+     - Bench runs ``config,clear_traffic,pointer_handoff`` (each of the three ways, with and
+       without a read in flight) and the clear's port tests in ``backpressure,clear_port``.
+   * - G4
+     - A dropped return (tag bit 8) took part in the race check of return row 0 and in the
+       pause for a second fill word, which delayed the returns behind it by a cycle and paused
+       the return port.
+     - minor
+     - Both ignore a return with tag bit 8 set.
+     - Bench run ``reset,clear_reset,clear_after_reset,dropped_return`` (response edges and
+       ``east_ret_ready`` after dropped returns).

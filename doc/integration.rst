@@ -128,11 +128,14 @@ sampled high, and the logic leaves reset one edge later. The block then comes up
 ==========================================  ==============================================
 Event                                       When
 ==========================================  ==============================================
-``east_ret_ready`` rises                    first cycle after reset
-returns are taken and dropped               until the drain ends
+``east_ret_ready`` rises                    after the fourth edge at which ``rst_n``
+                                            is sampled high
+returns are taken and dropped               up to the edge at which the drain ends
 remap table clear                           first 256 cycles after reset
-drain ends                                  first cycle after the clear in which
-                                            ``east_idle`` is high
+drain ends                                  first edge, from the 260th at which
+                                            ``rst_n`` is sampled high (the one at
+                                            which the clear writes its last set), at
+                                            which ``east_idle`` is sampled high
 ``west_req_ready`` rises                    within four cycles after the drain ends
 ==========================================  ==============================================
 
@@ -178,9 +181,10 @@ Every output has a two-entry output register. While any of them is full the bloc
 request and no return. A neighbour must therefore never make the ready of a block output wait for
 the block to take a request or a return, or the two can wait on each other forever.
 
-``east_ret_ready`` also falls for up to three cycles in normal traffic, while the cache macro
-reads out a dirty victim, writes the second word of a fill or serves a slice update that has
-waited 16 cycles.
+``east_ret_ready`` also falls in normal traffic, while the cache macro reads out a dirty victim,
+writes the second word of a fill or serves a slice update that has waited 16 cycles. While every
+output is ready it stays low for at most five cycles in a row, which happens when the second
+word of a fill, the two reads of a dirty victim and such a slice update follow one another.
 
 Obligations of the scheduler
 ----------------------------
@@ -209,8 +213,10 @@ Obligations of the front end
 - Responses leave in the order of the returns, not of the requests. ``west_rsp_status`` bit 0
   marks a slice present, and bit 1 a table entry that could not be corrected.
 - ``west_req_ready`` stays low during reset, the table clear and the drain. A configuration
-  packet also holds later beats for a few cycles, until the deferred lookups of earlier writes and
-  its table write are done.
+  packet also holds later beats until it has taken effect, which waits for the lookups of earlier
+  slots, the answers of earlier reads of remapped pages and the slice updates of earlier writes.
+  Behind quiet traffic the next beat follows three cycles after the packet, and behind a remapped
+  read whose return the scheduler holds back it waits for that return.
 
 Configuration
 -------------
@@ -218,14 +224,17 @@ Configuration
 Configuration packets arrive in-band on the request channel (Interface and behaviour, section
 Configuration packet). After every reset the region bases must be written first, and then the
 table entries that point into them. A base must not be changed while spare lines of its region may
-be cached. Two valid entries of one set must never hold the same tag.
+be cached. Writing a base with the value that it holds changes nothing. Two valid entries of one
+set must never hold the same tag. Two valid entries must never hold the same spare pointer.
 
 From release 1.2 a table clear (operation 2) writes every entry invalid in one packet, and
 leaves region bases, cache lines, buffered writes and reads in flight alone. It costs the
 request port 259 cycles or more: ``west_req_ready`` is low from the packet's edge until the
 clear has written its last set, and the next beat is taken at edge k+260 at the earliest for a
-clear taken at edge k (Interface and behaviour, Configuration packet). Returns, responses and
-replays go on meanwhile, so the front end need not stop reads in flight before a clear.
+clear taken at edge k (Interface and behaviour, Configuration packet). The clear starts only once
+earlier reads of remapped pages are answered and earlier slice updates are written, so the front
+end need not stop reads in flight before a clear, but the scheduler's return latency adds to the
+time for which the port is closed.
 
 The flip fields of a table entry write invert bits of the stored word after encoding, so that a
 test can plant a one-bit or a two-bit error. They must be zero in normal use. The block keeps its

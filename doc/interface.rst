@@ -11,8 +11,9 @@ Ports
 -----
 
 Every channel is valid/ready. A transfer takes place at a rising edge of ``clk`` at
-which valid and ready are both high. Every output is driven from a flop, and every
-input is captured in a flop or passes a few gates into one.
+which valid and ready are both high. An input offer may change or be withdrawn before
+it is taken. Every output is driven from a flop, and every input is captured in a flop
+or passes a few gates into one.
 
 =====================  ====  =====  ==========================================================
 Port                   Dir   Width  Use
@@ -131,9 +132,10 @@ Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
 ``west_req_data[93:90]`` is the operation. Operations 0 and 1 exist from release 1.0,
-operation 2 from release 1.2. Packets with other operations are taken and ignored. A configuration packet takes effect after every traffic slot that was taken
-before it, and before every slot taken after it, including the deferred remap lookups
-of earlier writes (see Ordering).
+operation 2 from release 1.2. Packets with other operations are taken and ignored.
+Bits outside an operation's fields are ignored. A configuration packet takes effect after
+every traffic slot that was taken before it, and before every slot taken after it,
+including the deferred remap lookups of earlier writes (see Ordering).
 
 Operation 0, table entry write:
 
@@ -167,8 +169,24 @@ Bits        Field
 
 Region bases must be written before any table entry that points into the region is
 made valid. Changing a base later has no defined effect on spare lines already cached.
+Writing a base with the value that it holds changes nothing.
 
-Operation 2, table clear (from release 1.2). The other bits of the packet are ignored.
+Port-closed time. For a table entry write or a region base write taken at edge k,
+``west_req_ready`` is low from edge k until the packet has taken effect. The packet takes
+effect once every lookup of an earlier slot has run, every earlier read whose lookup found
+its page remapped has been answered, and every earlier write to a remapped page has had its
+slice update written, because a new pointer can give their spare lines to another page. The
+next beat is taken at edge k+3 at the earliest. A read taken at edge k-1 or k-2 delays it by
+2 or 1 cycles. A write taken at edge k-1, k-2, k-3 or k-4 whose set has a candidate way
+delays it by 4, 3, 2 or 1 cycles, and a deferred lookup that waits for a macro delays it
+until the lookup has run. An earlier remapped read delays it to the edge four cycles after
+the return that answers the read is taken. A slice update is not seen at the ports, and the
+next beat is taken no earlier than two cycles after the last such update writes its cache
+word. Each cycle in which an output register is full adds one cycle. When the port has no
+other reason to close (see Latency and throughput), the next beat is taken at exactly the
+latest of these edges.
+
+Operation 2, table clear (from release 1.2).
 
 The clear writes every one of the 1,024 remap entries invalid, exactly as the clear
 after reset does: the encoding of all-zero data goes into all four ways of all 256 sets,
@@ -182,21 +200,20 @@ left alone.
   cleared table. A write taken after the clear never combines into an entry taken
   before it.
 - A scrub write found by a lookup before the clear is dropped.
-- Returns, responses, replays, drains, slice updates, fills and write-backs go on
-  while the clear runs.
+- Returns, responses and drains of earlier traffic go on while the clear runs.
 - A reset during the clear wins: the reset's own clear starts again from set 0. The
   drain after reset (``east_idle``) belongs to reset alone, and a table clear does not
   enter it.
 
 Port-closed time. For a table clear taken at edge k, ``west_req_ready`` is low from
-edge k until the clear has written its last set. The clear starts at edge k+2 at the
-earliest and then writes one set in each of the next 256 cycles in which the block does
-not wait for an output, so the next beat is taken at edge k+260 at the earliest. It
-starts later while a lookup of an earlier slot is still in the remap unit: a read taken
-at edge k-1 or k-2 delays it by 2 or 1 cycles, and a deferred write lookup that still
-waits delays it until that lookup has run. The next beat is taken at exactly k+260 when
-no read was taken at k-1 or k-2, no write lookup waits, no output register is full and
-the port has no other reason to close (see Latency and throughput).
+edge k until the clear has written its last set. The clear starts when a packet of
+operation 0 or 1 taken at edge k would take effect, and then writes one set in each of
+the next 256 cycles in which the block does not wait for an output. The next beat is
+therefore taken 257 cycles after the edge at which it would be taken behind such a packet.
+This is edge k+260 at the earliest, and k+262 or k+261 behind a read taken at edge k-1 or
+k-2. Behind an earlier remapped read it is no earlier than 261 cycles after the return
+that answers the read. The next beat is taken at exactly k+260 when a packet of operation
+0 or 1 would be followed by one at exactly k+3.
 
 Remap entry
 -----------
@@ -318,8 +335,10 @@ the spare region. The outcome of the lookup is the one given by the table as the
 configuration packets taken before the read left it. A configuration write that changes
 a page's pointer does not move slices. After it, reads of the page take their slices
 from the new spare lines, and the slices written under the old pointer stay where
-they are. A line written while its page had no valid entry has no defined slice
-until it is written again under one.
+they are. A read that forwards takes the slice of the write it forwards from, whatever
+pointer its own lookup found. A line written while its page had no valid entry, or
+whose write's lookup was uncorrectable, has no defined slice until it is written again
+under a valid entry.
 
 A response is not tied to request order. Responses leave in the order of their
 returns.
@@ -359,6 +378,8 @@ Every output offers its transfer until it is taken and holds its data stable whi
 waits.
 
 A write that is held or combined, and a read that is replayed, have no fixed latency.
+How long slice updates, fills and write-backs go on after the last response is not
+bounded.
 
 Ordering
 --------
@@ -434,9 +455,11 @@ A spare read's return fills its line and is not answered west.
 The cache macro makes one access a cycle. A remapped return takes one, a slice update
 two (a read and a write, since the macro has no write mask), and a fill or a
 write-back two. Returns come first. A slice update that has waited 16 cycles for the
-port takes it, and the return port pauses for up to three cycles. Slice updates start
-at most one every four cycles. With a warm cache, remapped reads can be up to a third
-of the traffic and remapped writes up to a quarter before the rates fall.
+port takes it. While every output is ready, the return port pauses for at most five
+cycles in a row. It does so when the second word of a fill, the two reads of a dirty
+victim and such a slice update follow one another. Slice updates start at most one
+every four cycles. With a warm cache, the rates hold with remapped reads up to a third
+of the traffic together with remapped writes up to a sixth.
 
 Remap lookups of writes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,9 +502,10 @@ block alone does the following.
   older write.
 - After reset the block writes every remap entry invalid, which takes 256 cycles, and
   clears the region bases to zero.
-- ``east_ret_ready`` rises in the first cycle after reset. Every return taken before
-  the drain below ends is dropped.
-- The drain ends at the first cycle after the table clear in which ``east_idle`` is
+- ``east_ret_ready`` rises after the fourth edge at which ``rst_n`` is sampled high.
+  Every return taken up to the edge at which the drain below ends is dropped.
+- The drain ends at the first edge, from the 260th at which ``rst_n`` is sampled high
+  (the one at which the clear writes its last set), at which ``east_idle`` is sampled
   high. ``west_req_ready`` rises within four cycles after that. ``east_idle`` must be high only while the
   scheduler holds no command of this block that it has not performed, and no read that
   it has not returned.

@@ -54,7 +54,7 @@ delays only transfers that have not been taken.
 Cause                  Port     Ready low in the next cycle while
 =====================  =======  ============================================================
 drain after reset      request  the drain has not ended
-configuration packet   request  a table or base packet is taken at this edge, or one waits
+configuration packet   request  a table, base or clear packet is taken at this edge, or one waits
                                 to take effect
 buffer entries         request  fewer than three entries are free
 bubble                 request  one is asked for (see Request pipeline)
@@ -158,12 +158,14 @@ occupied is corrected but not written back. The scrub write runs in a cycle in w
 lookup uses its macros and no configuration write is made. A configuration write
 to one of its ways removes that way from the register.
 
-A configuration packet is kept in ``rmc_cfg`` until the queue and the slots are empty
-and no lookup is in stages L1 to L3. The table write or the region base write is then
-made in one cycle, together with the flop copy of the way. The request port opens again
-in the cycle after the write. A packet right behind traffic keeps it closed for about
-four cycles, and one right behind another packet for two, more while deferred lookups
-of earlier writes wait. After reset every set is written with zero (the encoding
+A configuration packet is kept in ``rmc_cfg`` until the queue and the slots are empty,
+no lookup is in stages L1 to L3, no remapped result is in stage L4, no read in flight
+that found its page remapped is unanswered and no buffered write has a slice update
+pending. The last two are flops of the in-flight reads and of the buffer, set from the
+next state of their per-tag and per-entry flags, so that they agree with those flags in
+every cycle. The table write or the region base write is then made in one cycle,
+together with the flop copy of the way. The request port opens again in the cycle after
+the write (Interface and behaviour, Configuration packet, gives the edges). After reset every set is written with zero (the encoding
 of all-zero data) on all four macros, one set a cycle for 256 cycles.
 
 Write-combining buffer
@@ -181,7 +183,8 @@ state           own (drains in its beat), held, ready (released), done (drained)
 count           signed count of blocking reads, and a flag while it is being summed
 older           entry of the same line that was newest at allocation
 wait drain      the older entry has not drained
-wait slice      the older entry's slice is not done
+wait slice      the older entry's slice is not done: its lookup is pending, its update
+                is pending or it waits for its own older entry
 pin             reads that will forward from the entry
 lookup, update  deferred lookup pending; slice update pending (remapped page)
 pointer         spare pointer found by the lookup
@@ -212,10 +215,14 @@ and drain in order from it.
 A write that is not held drains in its own beat. The buffer macros are read in row 2
 unless a forward uses the read port in that cycle or the older entry of the line has
 not drained. The write then becomes ready (forward) or held (older entry) and its write
-slot leaves empty. Drain and slice-done events reach linked entries one cycle later.
-An entry is freed when it has drained, is not pinned, has no update pending, has no
-lookup pending or gets the result of its lookup in this cycle with the page not
-remapped, and no read in row 0 matches it.
+slot leaves empty. Drain events reach linked entries one cycle later. A waiting entry
+reads the slice state of its older entry in every cycle and stops waiting once that
+slice is done, so a chain of writes of one line keeps its order through a write whose
+page had no valid entry. An entry is freed when it has drained, is not pinned, has no
+update pending, does not wait for an older slice, has no lookup pending or gets the
+result of its lookup in this cycle with the page not remapped, and no read in row 0
+matches it. A freed entry keeps its slice state until it is allocated again, so a
+younger entry sees it done before the entry can be reused.
 
 In-flight reads
 ---------------
@@ -289,7 +296,7 @@ Slice updates run in two stages. The front stage takes a ready update from the b
 and probes its line. The back stage reads the cache word and the slice together, merges
 them, and keeps the word open. While it is open, ready updates of the same word are read
 from the slice macro and merged, one a cycle, without their own probe or cache access.
-The word is written when other update work waits, after three cycles without a merge,
+An update of a slot that already has a member waits for the next word. The word is written when other update work waits, after three cycles without a merge,
 when its line is claimed, or when the access has waited 16 cycles. The merged updates
 are reported done one a cycle after the write.
 
@@ -306,6 +313,8 @@ Row    Work
 =====  ===================================================================================
 
 A return is dropped when the drain after reset has not ended or tag bit 8 is set. A
+return with tag bit 8 set never waits in row 0 for a lookup, and never closes the port
+for a second fill word. A
 read is answered when it forwards, is not remapped, is uncorrectable, or has a valid
 cache line. Otherwise it is replayed.
 
@@ -314,15 +323,18 @@ Reset
 
 The reset synchronizer has three stages for the port ready flops and a fourth flop for
 the rest of the logic. After the logic leaves reset the table clear takes 256 cycles.
-The drain ends when the clear is done and the registered ``east_idle`` is high.
+The drain ends when the clear is done and the registered ``east_idle`` is high. The
+table counts the edges at which ``rst_n`` is sampled high, from edge 1.
 
 ==========================================  ====================================================
-Event                                       Cycle
+Event                                       Edge
 ==========================================  ====================================================
-``east_idle`` high after the clear          c
-``west_req_ready`` high                     from c + 2
-returns kept                                those taken at the edge that ends cycle c + 1, and
-                                            later
+``east_ret_ready`` high                     after edge 4
+table clear writes sets 0 to 255            edges 5 to 260
+drain ends                                  e, the first edge from edge 260 at which
+                                            ``east_idle`` is sampled high
+``west_req_ready`` high                     after edge e + 1
+returns kept                                those taken at edge e + 1 and later
 ==========================================  ====================================================
 
 Clock gating

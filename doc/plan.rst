@@ -240,18 +240,23 @@ every victim dirty, the port load in accesses a cycle is
 
 which must stay at or below one.
 
-=============================================================  =====  =========
+=============================================================  =====  ===============================
 Cache behaviour                                                m      Largest f
-=============================================================  =====  =========
-warm, working set within 32 spare lines (four pages)           0      1/3
+=============================================================  =====  ===============================
+warm, working set within 32 spare lines (four pages)           0      1/3 for reads together with 1/6
+                                                                      for writes
 each spare line fetched once for eight remapped accesses        1/8    1/4
 every remapped access misses                                   1      1/11
-=============================================================  =====  =========
+=============================================================  =====  ===============================
 
 Misses cost more than cache port cycles. A spare read, and the spare write of a dirty victim,
 each take a bubble in which no request beat is taken. A fill takes a return slot and pauses the
 return pipeline for one more cycle to write its second word. Only a warm cache therefore keeps
-both directions at 68 GB/s, and at f = 1/3 the remap macros still have a margin of 1.15.
+both directions at 68 GB/s, with remapped reads up to a third of the traffic together with
+remapped writes up to a sixth. The writes stay below the port load's limit because slice updates
+start at most one every four cycles and share the port with the slice reads of returns, and this
+bounds the writes of the other rows as well. At f = 1/3 the remap macros still have a margin of
+1.15.
 
 The workload run keeps inside these limits. It has a read and a write in every beat for at least
 4,000 cycles, one page in eight remapped (f = 1/8), the cache warm, a full table and a scheduler
@@ -282,17 +287,23 @@ and only then is the fill's spare read sent.
 
 A configuration packet holds every later beat until the deferred lookups of earlier writes and
 its own table write are done. An earlier write therefore never sees the new entry, and a later
-one always does. A one-bit error in a candidate way is corrected in row 2 and written back by a
+one always does. The packet also waits until every earlier read of a remapped page has been
+answered and every earlier slice update has been written, because a new pointer, an invalid
+entry or a clear can give a cached spare line to another page, whose writes would then update
+the slots that those reads and updates still use. Slice updates of one line are written in the
+order of their writes, also across writes of the line that found no valid entry, and an update
+whose slot already has a member of the open cache word waits for the next word. A one-bit error in a candidate way is corrected in row 2 and written back by a
 scrub write, which is dropped if a configuration write to that entry was taken after the lookup.
 
-Release 1.2 adds the table clear, operation 2, as an ECO on layout r8 (``eco/table_clear/``). The
-top level's packet decode takes operation 2 with operations 0 and 1, so the port closes at the
-packet's edge. The clear waits for the same lookups as a table write, then runs the remap unit's
-sequencer of the clear after reset, and its end gives the configuration-done pulse. A waiting
+The table clear, operation 2, is decoded with operations 0 and 1, so the port closes at the
+packet's edge. The clear waits for the same lookups, reads and updates as a table write, then
+runs the remap unit's sequencer of the clear after reset, and its end gives the
+configuration-done pulse. A waiting
 scrub is written in the cycle in which the clear starts, ahead of its first set, so the clear
 overwrites it. The request port loses 259 cycles or more for each clear, against 2 or more for
 a table entry write or a region base write, which matters only to software that clears often:
-a clear every 10,000 cycles costs 2.6% of the request rate.
+a clear every 10,000 cycles costs 2.6% of the request rate. Behind remapped reads in flight
+either packet also waits for their returns.
 
 Murphi models of the messages and of the pipelines (``model/messages.m`` and
 ``model/pipeline.m``, run by ``make model``) check ownership, data, order and deadlock at the
@@ -322,13 +333,14 @@ it. Every ready is thus low before the logic behind its port enters reset, and t
 flops are released one edge ahead of the logic.
 
 After reset the block writes every remap entry invalid, with all four macros written at once for
-256 cycles, and clears the valid and hash flops and the region bases. ``east_ret_ready`` rises in
-the first cycle after reset, and every return is dropped until the drain ends. The drain ends at
-the first cycle after the clear in which the registered ``east_idle`` is high, and
-``west_req_ready`` rises in the next cycle. The scheduler holds ``east_idle`` high only while it
-has no command of the block left to perform or return, so the drain alone keeps old returns out
-after any number of resets. Bit 8 of every east command tag is reserved and zero, and a return
-with bit 8 set is taken and dropped.
+256 cycles, and clears the valid and hash flops and the region bases. ``east_ret_ready`` rises
+after the fourth edge at which ``rst_n`` is sampled high, and every return taken up to the edge at
+which the drain ends is dropped. The drain ends at the first edge, from the 260th at which
+``rst_n`` is sampled high (the one at which the clear writes its last set), at which ``east_idle``
+is sampled high. ``west_req_ready`` rises after the next edge. The scheduler holds ``east_idle``
+high only while it has no command of the block left to perform or return, so the drain alone
+keeps old returns out after any number of resets. Bit 8 of every east command tag is reserved
+and zero, and a return with bit 8 set is taken and dropped.
 
 Scan
 ----

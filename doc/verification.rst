@@ -75,43 +75,56 @@ Plusarg                Use
 ``+trace``             prints every transfer at the ports
 =====================  ============================================================================
 
-The sign-off command accepts twelve runs, so a run may name two tests. design.json lists these:
+The sign-off command accepts twelve runs, so a run may name several tests. The own bench's runs
+(``tb/own/runs.txt``) are these:
 
 ==============================  =================================================================  ======
 Run                             Checks                                                             Cycles
 ==============================  =================================================================  ======
 ``workload``                    32 pages over a full table, four of them remapped, then 4,400      7,968
-                                beats of a read and a write. Over a window of 4,000 cycles
-                                reads and writes must each reach 68 GB/s with constant
-                                latency, and only the 32 warm-up fills may reach the spare
-                                region. The run prints the rate and latency figures.
-``remap``                       sixteen remapped pages: a miss storm over 128 spare lines,         19,635
-                                reads of unwritten lines met by their writes, dirty victims
-                                under remapped returns, every access remapped on a warm cache
-                                (300 beats within 2,400 cycles) and forwards from buffered
-                                writes
-``ordering``                    the ordering cases on a plain page, a remapped page and one with   20,848
+                                beats of a read and a write. Over a window of 4,000 cycles reads
+                                and writes must each reach 68 GB/s with constant latency, and
+                                only the 32 warm-up fills may reach the spare region. The run
+                                prints the rate and latency figures.
+``remap,clear_held``            sixteen remapped pages: a miss storm over 128 spare lines, reads   21,396
+                                of unwritten lines met by their writes, dirty victims under
+                                remapped returns, every access remapped on a warm cache (300
+                                beats within 2,400 cycles) and forwards from buffered writes,
+                                then a write behind a clear to a line whose older write is held,
+                                which takes an entry of its own
+``ordering,clear_deferred``     the ordering cases on a plain page, a remapped page and one with   22,331
                                 a cold spare line, every buffer entry taken in turn by a held
-                                write, and released or displaced drains against younger writes
-``config``                      packets among random traffic (one every 25 beats, unused kinds     7,355
-                                and operations among them), a page remapped while older writes
+                                write, and released or displaced drains against younger writes,
+                                then a clear behind 16 waiting write lookups
+``config,clear_traffic,``       packets among random traffic (one every 25 beats, unused kinds     26,323
+``pointer_handoff``             and operations among them), a page remapped while older writes
                                 wait for their lookups, a page moved to a second pointer and
-                                back, and a packet behind 20 waiting write lookups
-``ecc,second_lookup_error``     one-bit and two-bit errors planted in the hit way and in other     5,647
-                                ways, a one-bit error in every used data bit of every way, a
-                                table write right after the lookup that met an error, then a
-                                one-bit error met only by the second of two write lookups in
-                                one cycle
-``backpressure``                random ready on every output, gaps on both inputs and periodic     8,306
-                                stalls over 1,400 beats. Held writes, replays and stalls on
-                                both inputs must occur.
-``reset``                       a reset of the block alone in mid-traffic and two resets 50        2,568
-                                cycles apart, with older returns delivered late, and returns
-                                with tag bit 8 set after the drain, which must be dropped
-``fulltable``                   all 1,024 entries valid: rate and latency with every page a        11,164
+                                back, and a packet behind 20 waiting write lookups, then clears
+                                in random traffic, and a pointer handed from one page to another
+                                by an invalid entry, another pointer or a clear, with and without
+                                a read of the old page in flight
+``ecc,second_lookup_error,``    one-bit and two-bit errors planted in the hit way and in other     11,469
+``clear_scrub``                 ways, a one-bit error in every used data bit of every way, a
+                                table write right after the lookup that met an error, a one-bit
+                                error met only by the second of two write lookups in one cycle,
+                                then a one-bit error found just before a clear
+``backpressure,clear_port``     random ready on every output, gaps on both inputs and periodic     12,712
+                                stalls over 1,400 beats. Held writes, replays and stalls on both
+                                inputs must occur. Then the port-closed time of a clear at its
+                                exact edges, behind reads, remapped reads in flight and stalled
+                                outputs.
+``reset,clear_reset,``          a reset of the block alone in mid-traffic and two resets 50        10,904
+``clear_after_reset,``          cycles apart, with older returns delivered late, and returns with
+``dropped_return``              tag bit 8 set after the drain, which must be dropped, a reset
+                                during a clear and a clear right after the clear of reset, then
+                                dropped returns among full-rate remapped traffic, which must
+                                leave every response 4 cycles after its return and the return
+                                port open
+``fulltable,clear_edges``       all 1,024 entries valid: rate and latency with every page a        13,091
                                 candidate that misses and with one remapped page in every set,
-                                two reads on every entry, and stalls when every lookup needs
-                                way 0
+                                two reads on every entry, and stalls when every lookup needs way
+                                0, then table writes and accesses at the first and last edges of
+                                a clear
 ``evict_race``                  slice updates racing the eviction of their line, the last          30,344
                                 unpinned line taken by a miss, victim reads under a stream of
                                 remapped returns, and forty clean spare lines
@@ -119,12 +132,15 @@ Run                             Checks                                          
                                 (protocol counterexample 1)
 ``waiting_request``             a request waiting for a cache line is never overtaken for ever     7,490
                                 (counterexample 2), with a read age limit of 2,000 cycles
-``update_order,victim_order``   slices of one line written in the order of their writes            8,970
-                                (counterexamples 3 and 5), then the victim of every miss against
-                                the cache model
+``update_order,``               slices of one line written in the order of their writes            16,828
+``victim_order,slice_chain``    (counterexamples 3 and 5), the victim of every miss against the
+                                cache model, then writes of one line around an entry made invalid
+                                or given a two-bit error and made valid again, after which every
+                                buffer entry must be free and a read must take the newest write's
+                                slice
 ==============================  =================================================================  ======
 
-Cycles are those of run tb-s4-2. Each test ends by reading back every line that it wrote.
+Cycles are those of run main-bench. Each test ends by reading back every line that it wrote.
 
 In ``second_lookup_error`` six reads of a set whose four ways are all candidates keep every remap
 macro busy, so the lookups of two writes in the beats before them wait and then run in the same
@@ -148,8 +164,8 @@ prints its first five cases only.
 Group               Check
 ==================  ===============================================================================
 reset               no valid or ready unknown after the first five edges, readies low from edge 4
-                    and valids low from edge 5 of a reset, ``east_ret_ready`` high in the first
-                    cycle after it, and ``west_req_ready`` rising only after the 256-cycle table
+                    and valids low from edge 5 of a reset, ``east_ret_ready`` high at the fifth
+                    edge after ``rst_n`` rises, and ``west_req_ready`` rising only after the 256-cycle table
                     clear with ``east_idle`` high, within four cycles of ``east_idle`` rising
 handshakes          ``west_wr_ready`` equal to ``west_req_ready``, ``east_wr_valid`` only with
                     ``east_cmd_valid`` and equal to the command's write valid bit, and a command,
