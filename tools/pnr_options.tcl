@@ -5,6 +5,11 @@ set extract_options {-for_timing}
 # only when asked
 set cts_options {-latency_as_skew}
 
+# laypnr's hold repair also pads every end that meets its margin narrowly, over
+# the whole block, unless told to repair the ends that miss the margin alone.
+# In run r9b that padding was 4,275 of the 10,098 hold buffers.
+set hold_options {-hold_missed_only}
+
 # laypnr names OpenSTA's all_fanout and all_fanin get_fanout and get_fanin
 if {[info commands all_fanout] eq ""} {
   proc all_fanout {args} {

@@ -4,7 +4,7 @@ if {[sta::worst_slack -max] < $route_setup_margin || [sta::worst_slack -min] < $
   # hold repair may use the delay cells here too (flow/settings/common.tcl)
   unset_dont_use $hold_delay_cells
   repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -route_args $route_args
+    -hold_args $hold_options -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -route_args $route_args
   set_dont_use $dont_use_cells
 }
 
