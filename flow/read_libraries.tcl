@@ -13,6 +13,7 @@ foreach lib [corner_libs FF] {
 # options of the layout tool's own, kept with its files
 set extract_options {}
 set cts_options {}
+set hold_options {}
 set hook [file join $::env(PNR_HOOK_DIR) pnr_options.tcl]
 if {[file exists $hook]} {
   source $hook

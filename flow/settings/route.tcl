@@ -5,10 +5,7 @@ set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
 set groute_setup_margin 0
 set groute_hold_margin 10
 set route_setup_margin 0
-# Any hold repair after global routing also pads every end that meets hold
-# narrowly, over the whole block. After routing it runs only for ends within
-# 3 ps of a miss, more than twice the gap between this stage and sign-off.
-set route_hold_margin 3
+set route_hold_margin 8
 
 # detailed routing layers
 # M1 takes only vias inside the cell pins, and M8 and M9 carry the supply mesh.
