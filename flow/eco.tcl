@@ -10,14 +10,22 @@ set stage [file tail $::env(PNR_OUT)]
 set block [ord::get_db_block]
 
 proc timing_state {} {
-  return [dict create \
+  global scan_enable_port
+  set state [dict create \
     setup [expr {[sta::worst_slack -max]}] \
     hold [expr {[sta::worst_slack -min]}] \
     setup_ends [sta::endpoint_violation_count max] \
-    hold_ends [sta::endpoint_violation_count min] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    hold_ends [sta::endpoint_violation_count min]]
+
+  # Scan enable switches in shift mode, but the functional constraints hold it
+  # constant, and a constant net gets no slew. Its buffer tree is checked with
+  # scan enable free, as sign-off checks it.
+  unset_case_analysis [get_ports $scan_enable_port]
+  dict set state slew [sta::max_slew_violation_count]
+  dict set state capacitance [sta::max_capacitance_violation_count]
+  dict set state fanout [sta::max_fanout_violation_count]
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  return $state
 }
 
 # master, location and orientation of every cell
@@ -81,7 +89,9 @@ if {[llength $needs]} {
   # repair
   global_route -start_incremental
   if {"electrical" in $needs} {
+    unset_case_analysis [get_ports $scan_enable_port]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    set_case_analysis 0 [get_ports $scan_enable_port]
   }
   if {"setup" in $needs} {
     repair_timing -setup -setup_margin $eco_setup_margin
