@@ -22,26 +22,3 @@ rmc,setup_slack_ns,0.036217
 rmc,synth_cells,94309
 rmc,timed_endpoints,100626
 rmc,wire_length_um,1.21391e+06
-rmc-clear,bench_cycles,7968
-rmc-clear,bench_read_gbps,68.01
-rmc-clear,bench_request_latency_max_cycles,5
-rmc-clear,bench_request_latency_min_cycles,5
-rmc-clear,bench_return_latency_max_cycles,4
-rmc-clear,bench_return_latency_min_cycles,4
-rmc-clear,bench_write_gbps,68.01
-rmc-clear,cell_area_um2,17334.9
-rmc-clear,cell_power_mw,36.18
-rmc-clear,core_area_um2,45351.4
-rmc-clear,die_area_um2,46485.1
-rmc-clear,excepted_endpoints,4
-rmc-clear,exceptions,4
-rmc-clear,hold_slack_ns,0.008391
-rmc-clear,max_delays_ns,0.941
-rmc-clear,period_ns,0.941
-rmc-clear,power_mw,146.641
-rmc-clear,request_latency_spread_cycles,0
-rmc-clear,return_latency_spread_cycles,0
-rmc-clear,setup_slack_ns,0.026782
-rmc-clear,synth_cells,93359
-rmc-clear,timed_endpoints,100634
-rmc-clear,wire_length_um,1.21546e+06
