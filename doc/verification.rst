@@ -128,8 +128,11 @@ Run                             Checks                                          
 ``evict_race``                  slice updates racing the eviction of their line, the last          30,344
                                 unpinned line taken by a miss, victim reads under a stream of
                                 remapped returns, and forty clean spare lines
-``superseded_forward``          a read forwards only from the youngest write of its line           3,213
-                                (protocol counterexample 1)
+``superseded_forward,``         a read forwards only from the youngest write of its line           4,646
+``spare_bubble``                (protocol counterexample 1), then misses of remapped pages in a
+                                stream of reads that fills every read slot. A spare read waiting
+                                alone must close the request port exactly once, and two waiting
+                                from adjacent beats exactly twice.
 ``waiting_request``             a request waiting for a cache line is never overtaken for ever     7,490
                                 (counterexample 2), with a read age limit of 2,000 cycles
 ``update_order,``               slices of one line written in the order of their writes            16,828
@@ -152,6 +155,12 @@ line of its corrected entry, which the read back checks.
 with the lowest and the highest index taken in turn. A fill takes 40 cycles and a read 8, so a
 read that misses is replayed and a read that hits is not. Each miss must send one spare read
 whose tag names the model's line, and a dirty victim must be written back.
+
+``spare_bubble`` checks the bubble rule of Microarchitecture, section Request pipeline. Each
+miss, or pair of misses, is followed by 40 beats that read a page that is not remapped, so a
+spare read can leave only in a bubble and is sent before the next miss. The 32 misses take every
+cache line once, 16 of them alone and 16 in pairs, and the request port may close only for the
+bubbles that the rule asks.
 
 Checks of every run
 ~~~~~~~~~~~~~~~~~~~
@@ -245,10 +254,10 @@ Mutant                         Proved                                           
 push stuck at 1 in load0       ``in_ready``, ``out_valid`` and ``empty_next``
                                always equal, ``out_data`` equal while
                                ``out_valid`` is high
-24, ``rmc_csc.sv:319``,        the term changes ``class_two[0]`` only while line   10 s
-``class_lines[28]`` stuck at   29 is the one free line, and from reset the free
-1 in the victim-class term     lines are always one run that loses its lowest
-                               and highest line in turn, whatever the inputs
+23 (24 in run tb-s4-2),        the term changes ``class_two[0]`` only while line   10 s
+``rmc_csc.sv:319``,            29 is the one free line, and from reset the free
+``class_lines[28]`` stuck at   lines are always one run that loses its lowest
+1 in the victim-class term     and highest line in turn, whatever the inputs
 =============================  ==================================================  =====
 
 The mutant of the skid loads the empty head entry in every cycle, which is seen only on
