@@ -50,8 +50,9 @@ foreach line [split $text "\n"] {
   }
   set pin_name [lindex [split $pin /] end]
   if {$state eq "clock"} {
-    # the launch starts at the register's clock pin
-    if {[string equal -length [string length "$start/"] "$start/" $pin] && $pin_name in {CLK clk}} {
+    # the launch starts at the register's clock pin, or at the input port
+    if {([string equal -length [string length "$start/"] "$start/" $pin] && $pin_name in {CLK clk}) || \
+        ($pin eq $start && $cell eq "in")} {
       set state data
     }
     continue
