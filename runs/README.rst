@@ -344,6 +344,57 @@ Synthesis and simulation runs have no layout figures.
      - 0
      - 24,275 um² (17,335 cells, 6,940 macros), 7,525 hold buffers
      - eco-clear
+   * - main-bench
+     - 4eebdb9
+     - simulation: the own testbench (lock, design, bench) on the RTL of release 1.3, 15 of 15
+       bench items, slice_chain, pointer_handoff and dropped_return among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - r9
+   * - r9a
+     - 2b542fb
+     - trial: r8's flow on the new RTL (without the packet's wait on lookup stage 4), to GDS
+     - +39.2 ps
+     - 0
+     - +12.0 ps
+     - 4 tracks
+     - 0
+     - 17,558 um² cells, 9,681 hold buffers; a port register 68.7 ps from the mean
+     - r9
+   * - r9b
+     - a701e69
+     - trial: port registers kept near their aim, hold margins of 3 ps after global route
+     - +29.9 ps
+     - 0
+     - +12.6 ps
+     - 16 tracks
+     - 0
+     - 17,685 um² cells, 10,098 hold buffers
+     - r9
+   * - r9c
+     - 33731f3
+     - trial: hold repair on misses alone, r8's margins
+     - +38.2 ps
+     - 0
+     - +8.2 ps
+     - 13 tracks
+     - 0
+     - 17,408 um² cells, 5,565 hold buffers
+     - r9
+   * - r9 (r9d)
+     - 0f6ceb7
+     - final: layout of release 1.3 (r9c with the scan enable's tree repaired for slew)
+     - +38.2 ps
+     - 0
+     - +8.2 ps
+     - 13 tracks
+     - 0
+     - 17,408 um² cells, 5,565 hold buffers
+     - r9
 
 Sign-off runs
 -------------
@@ -455,9 +506,32 @@ Sign-off runs
      - all, both configurations, recorded (``make signoff``, six cores)
      - SIGNOFF PASS for ``rmc`` (28 passed) and ``rmc-clear`` (29 passed), every file and
        recorded figure equal to SR11's and SC2's, 4 h 00 min (record signoff-release-1.2)
+   * - r9c-quick
+     - r9c
+     - 33731f3
+     - slack, electrical
+     - slack passed (+45.3 ps setup, +5.5 ps hold); electrical failed on 25 pins of the scan
+       enable's tree over the slew limit, up to 359 ps (record r9)
+   * - r9d-quick
+     - r9
+     - 0f6ceb7
+     - slack, electrical
+     - both passed: +47.3 ps setup, +5.5 ps hold (record r9)
+   * - signoff-release-1.3 (SR13)
+     - r9, rebuilt
+     - 10f694e
+     - all, recorded (``make signoff``, eight cores)
+     - not ended: 22 checks passed and 3 not applicable; routing, clocks, sdc, constrained,
+       exceptions, levels, goals, faults and record had no verdict when the session stopped, the
+       constraints audit still in its first pass (record signoff-release-1.3)
+   * - model-1.3
+     - none
+     - 33731f3
+     - ``make model``
+     - no error found: messages 4,925,308 states, pipeline with the clear 17,621,642 states
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-release-1.1 (SR11), layout r8, for ``rmc``, and those of run SC2 for ``rmc-clear``.
-The release run signoff-release-1.2 (SR12) wrote both sets again with the same values, so the
-file is unchanged by it. Release 1.0 (commit d31eab0) keeps the file of run
+signoff-release-1.1 (SR11), layout r8, for ``rmc``. The release run signoff-release-1.2 (SR12)
+wrote them again with the same values. Those of run SC2 for ``rmc-clear`` stay at commit
+3d2e78b. SR13 ended before it could record. Release 1.0 (commit d31eab0) keeps the file of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.
