@@ -1,5 +1,6 @@
 const
   LINES: 2;
+  SPARES: 2;
   TAGS: 2;
   ENTRIES: 2;
   CLINES: 1;
@@ -12,6 +13,7 @@ const
 
 type
   line_t: scalarset(LINES);
+  spare_t: scalarset(SPARES);
   tag_t: scalarset(TAGS);
   entry_t: scalarset(ENTRIES);
   cline_t: scalarset(CLINES);
@@ -34,6 +36,12 @@ type
     spare_write: boolean;
   end;
 
+  -- one remap entry per page, each page holding one modelled line
+  table_entry_t: record
+    valid: boolean;
+    spare: spare_t;
+  end;
+
   context_state_t: enum {CONTEXT_FREE, CONTEXT_PIPE, CONTEXT_ISSUED};
   context_t: record
     state: context_state_t;
@@ -41,12 +49,12 @@ type
     forwarded: boolean;
     source: entry_t;
     remapped: boolean;
+    spare: spare_t;
     cached: boolean;
     cline: cline_t;
     waiting: boolean;
     expect_line: value_t;
     expect_slice: value_t;
-    expect_known: boolean;
     expect_remapped: boolean;
   end;
 
@@ -65,15 +73,19 @@ type
     superseded: boolean;
     pins: 0..TAGS;
     update: update_t;
+    spare: spare_t;
     cline: cline_t;
+    older: entry_t;
+    wait_slice: boolean;
     older_reads: array [tag_t] of boolean;
     expect_remapped: boolean;
+    expect_spare: spare_t;
   end;
 
   cache_state_t: enum {CACHE_FREE, CACHE_FILLING, CACHE_VALID};
   cache_line_t: record
     state: cache_state_t;
-    spare: line_t;
+    spare: spare_t;
     value: value_t;
     dirty: boolean;
     readers: 0..TAGS;
@@ -84,7 +96,7 @@ type
   write_back_t: record
     valid: boolean;
     slotted: boolean;
-    spare: line_t;
+    spare: spare_t;
     value: value_t;
   end;
 
@@ -120,6 +132,12 @@ type
     value: value_t;
   end;
 
+  fill_t: record
+    valid: boolean;
+    spare: spare_t;
+    value: value_t;
+  end;
+
   -- what the front end and the scheduler offer in one cycle
   input_t: record
     read_valid: boolean;
@@ -130,6 +148,9 @@ type
     write_value: value_t;
     config: boolean;
     table_clear: boolean;
+    config_line: line_t;
+    config_valid: boolean;
+    config_spare: spare_t;
     return_read: boolean;
     return_tag: tag_t;
     return_fill: boolean;
@@ -145,7 +166,7 @@ var
   returns_row: array [1..2] of return_stage_t;
   pause: boolean;
 
-  page_valid: boolean;
+  table: array [line_t] of table_entry_t;
   contexts: array [tag_t] of context_t;
   entries: array [entry_t] of entry_record_t;
   cache: array [cline_t] of cache_line_t;
@@ -158,18 +179,17 @@ var
   claim: cline_t;
 
   home_queues: array [line_t] of queue_t;
-  spare_queues: array [line_t] of queue_t;
+  spare_queues: array [spare_t] of queue_t;
   read_returns: array [tag_t] of return_t;
-  fill_returns: array [cline_t] of return_t;
+  fill_returns: array [cline_t] of fill_t;
   home_dram: array [line_t] of value_t;
-  spare_dram: array [line_t] of value_t;
+  spare_dram: array [spare_t] of value_t;
 
   requests_left: 0..REQUESTS;
   config_left: 0..PACKETS;
-  config_view: boolean;
+  view: array [line_t] of table_entry_t;
   expect_line: array [line_t] of value_t;
-  expect_slice: array [line_t] of value_t;
-  slice_known: array [line_t] of boolean;
+  expect_spare: array [spare_t] of value_t;
 
 -- scheduler queues
 
@@ -226,12 +246,12 @@ begin
   return found;
 end;
 
-function cached_line(spare: line_t): boolean;
+function cached_line(spare: spare_t): boolean;
 begin
   return exists c: cline_t do cache[c].state != CACHE_FREE & cache[c].spare = spare end;
 end;
 
-function find_line(spare: line_t): cline_t;
+function find_line(spare: spare_t): cline_t;
 var found: cline_t;
 begin
   for c: cline_t do
@@ -258,12 +278,12 @@ begin
   return waiters.count > 0 & same_waiter(waiters.slot[0], w);
 end;
 
-function waiter_spare(w: waiter_t): line_t;
+function waiter_spare(w: waiter_t): spare_t;
 begin
   if w.is_read then
-    return contexts[w.tag].line;
+    return contexts[w.tag].spare;
   else
-    return entries[w.entry].line;
+    return entries[w.entry].spare;
   end;
 end;
 
@@ -277,7 +297,7 @@ end;
 
 -- a dirty victim's two reads into the write-back register are taken as done here,
 -- because the line is filling and no one reads or writes it until its fill
-procedure allocate(c: cline_t; spare: line_t);
+procedure allocate(c: cline_t; spare: spare_t);
 begin
   assert !pinned(c) "a pinned line was evicted";
   assert !cached_line(spare) "a spare line has two owners";
@@ -355,7 +375,7 @@ end;
 
 procedure serve_waiters();
 var c: cline_t;
-    spare: line_t;
+    spare: spare_t;
     i: 0..WAITERS;
 begin
   while waiters.count > 0 & any_free_line() do
@@ -377,7 +397,7 @@ begin
   choose_claim();
 end;
 
-procedure probe(w: waiter_t; spare: line_t);
+procedure probe(w: waiter_t; spare: spare_t);
 var c: cline_t;
 begin
   if cached_line(spare) then
@@ -444,6 +464,12 @@ begin
   return exists t: tag_t do entries[e].older_reads[t] end;
 end;
 
+-- a free entry counts as done, since it is freed only once done
+function slice_done(e: entry_t): boolean;
+begin
+  return !entries[e].used | (entries[e].update = UPDATE_DONE & !entries[e].wait_slice);
+end;
+
 -- an older write of the line that has not left and is not ahead in the pipeline
 function behind_older_write(e: entry_t): boolean;
 begin
@@ -487,6 +513,47 @@ begin
   return !b.config & !b.read_valid & !b.write_valid;
 end;
 
+-- traffic that a configuration packet waits for
+
+function station_remapped(): boolean;
+begin
+  return rows[2].read_valid & contexts[rows[2].tag].remapped;
+end;
+
+function remapped_idle(): boolean;
+begin
+  return forall t: tag_t do
+    contexts[t].state = CONTEXT_FREE | !contexts[t].remapped | (rows[2].read_valid & rows[2].tag = t)
+  end;
+end;
+
+function slices_idle(): boolean;
+begin
+  return forall e: entry_t do
+    !entries[e].used | entries[e].update = UPDATE_LOOKUP | entries[e].update = UPDATE_DONE
+  end;
+end;
+
+function lookup_owed(): boolean;
+begin
+  return exists e: entry_t do entries[e].used & entries[e].update = UPDATE_LOOKUP end;
+end;
+
+function reads_of_spare(l: line_t; s: spare_t): boolean;
+begin
+  return exists t: tag_t do
+    contexts[t].state != CONTEXT_FREE & contexts[t].line = l & !contexts[t].forwarded
+    & contexts[t].remapped & contexts[t].spare = s
+  end;
+end;
+
+function updates_of_spare(s: spare_t): boolean;
+begin
+  return exists e: entry_t do
+    entries[e].used & entries[e].expect_remapped & entries[e].expect_spare = s & entries[e].update != UPDATE_DONE
+  end;
+end;
+
 -- answers
 
 procedure answer(t: tag_t; line_value: value_t; has_slice: boolean; slice_value: value_t);
@@ -494,7 +561,7 @@ begin
   alias x: contexts[t] do
     assert line_value = x.expect_line "read answered with a stale line";
     assert has_slice = x.expect_remapped "read answered with the wrong slice status";
-    if has_slice & x.expect_known then
+    if has_slice then
       assert slice_value = x.expect_slice "read answered with a stale slice";
     end;
   end;
@@ -519,7 +586,10 @@ var forward_port: boolean;
     cache_port: boolean;
     valid_before: array [cline_t] of boolean;
     contexts_before: array [tag_t] of context_t;
-    page_before: boolean;
+    table_before: array [line_t] of table_entry_t;
+    done_before: array [entry_t] of boolean;
+    traffic_idle: boolean;
+    station: boolean;
     lookup_free: boolean;
     lookups: 0..2;
     beat: beat_t;
@@ -527,18 +597,30 @@ var forward_port: boolean;
     w: waiter_t;
     e: entry_t;
     hold: boolean;
+    matched: entry_t;
+    moved: boolean;
     updated: boolean;
     blocked: boolean;
     clearing: boolean;
 begin
   forward_port := false;
   cache_port := false;
-  clearing := clear_left > 0;
+  -- a clear runs from its packet to its last set, and its wait sees the last
+  -- remapped traffic
+  clearing := clear_left > 0 | config_pending & config_clear;
   for c: cline_t do
     valid_before[c] := cache[c].state = CACHE_VALID;
   end;
-  page_before := page_valid;
+  table_before := table;
   contexts_before := contexts;
+  for o: entry_t do
+    done_before[o] := slice_done(o);
+  end;
+
+  -- idle flags as registered at the last edge, and the lookup result that they
+  -- do not see yet
+  traffic_idle := remapped_idle() & slices_idle();
+  station := station_remapped();
 
   -- return row 2: response or replay
   alias stage2: returns_row[2] do
@@ -615,7 +697,7 @@ begin
   elsif input.return_fill then
     alias ret: fill_returns[input.return_cline] do
       alias line: cache[input.return_cline] do
-        assert line.state = CACHE_FILLING & line.issued & line.spare = ret.line "unexpected fill";
+        assert line.state = CACHE_FILLING & line.issued & line.spare = ret.spare "unexpected fill";
       end;
       stage.kind := RETURN_FILL;
       stage.cline := input.return_cline;
@@ -665,7 +747,7 @@ begin
       if x.remapped & !x.forwarded then
         w.is_read := true;
         w.tag := beat.tag;
-        probe(w, x.line);
+        probe(w, x.spare);
       end;
     end;
   end;
@@ -724,32 +806,33 @@ begin
   end;
   if beat.read_valid then
     alias x: contexts[beat.tag] do
-      x.remapped := page_before;
-      assert x.remapped = x.expect_remapped "read lookup saw the wrong table";
-      if page_before then
+      x.remapped := table_before[x.line].valid;
+      if x.remapped then
+        x.spare := table_before[x.line].spare;
         lookup_free := false;
       end;
+      assert x.remapped = view[x.line].valid & (!x.remapped | x.spare = view[x.line].spare)
+        "read lookup saw the wrong table";
     end;
   end;
-  -- The clear takes the page out at its first cycle, the earliest that any set can
-  -- go, so that a lookup still owed from before the packet would see it gone.
-  if config_pending & !(exists o: entry_t do entries[o].used & entries[o].update = UPDATE_LOOKUP end) then
-    cover "read in flight across two packets"
-      exists t: tag_t do contexts[t].state != CONTEXT_FREE & contexts[t].remapped != page_valid end;
-    if config_clear then
-      cover "table clear of a remapped page" page_valid;
-      cover "remapped read in flight at a clear"
-        exists t: tag_t do contexts[t].state != CONTEXT_FREE & !contexts[t].forwarded & contexts[t].remapped end;
-      cover "slice update owed at a clear"
-        exists o: entry_t do entries[o].used & entries[o].update != UPDATE_DONE end;
-      page_valid := false;
-      clear_left := CLEAR_CYCLES;
-    else
-      page_valid := !page_valid;
+  -- The packet also waits until earlier remapped reads are answered and earlier
+  -- slice updates are written, because a new pointer can give their spare lines to
+  -- another page. The port stays closed meanwhile, so the view is the table that
+  -- the packet leaves. The clear takes every page out at its first cycle.
+  if config_pending & !lookup_owed() then
+    cover "packet waits on the last lookup station" traffic_idle & station;
+    if traffic_idle & !station then
+      cover "read in flight across two packets"
+        exists t: tag_t do contexts[t].state != CONTEXT_FREE & contexts[t].remapped != table[contexts[t].line].valid end;
+      if config_clear then
+        cover "table clear of a remapped page" exists l: line_t do table[l].valid end;
+        clear_left := CLEAR_CYCLES;
+      end;
+      table := view;
+      config_pending := false;
+      config_clear := false;
+      lookup_free := false;
     end;
-    config_pending := false;
-    config_clear := false;
-    lookup_free := false;
   end;
   lookups := 0;
   while lookup_free & lookups < 2
@@ -760,13 +843,18 @@ begin
         e := o;
       end;
     end;
-    assert page_before = entries[e].expect_remapped "deferred lookup saw the wrong table";
-    cover "deferred lookup" true;
-    cover "deferred lookup before a clear" config_pending & config_clear;
-    if page_before then
-      entries[e].update := UPDATE_READY;
-    else
-      entries[e].update := UPDATE_DONE;
+    alias entry: entries[e] do
+      assert table_before[entry.line].valid = entry.expect_remapped
+        & (!entry.expect_remapped | table_before[entry.line].spare = entry.expect_spare)
+        "deferred lookup saw the wrong table";
+      cover "deferred lookup" true;
+      cover "deferred lookup before a clear" config_pending & config_clear;
+      if entry.expect_remapped then
+        entry.update := UPDATE_READY;
+        entry.spare := table_before[entry.line].spare;
+      else
+        entry.update := UPDATE_DONE;
+      end;
     end;
     lookups := lookups + 1;
   end;
@@ -787,9 +875,36 @@ begin
     if input.table_clear then
       cover "table clear" true;
       cover "table clear behind another packet" config_left < PACKETS;
-      config_view := false;
+      cover "remapped read in flight at a clear"
+        exists t: tag_t do contexts[t].state != CONTEXT_FREE & !contexts[t].forwarded & contexts[t].remapped end;
+      cover "slice update owed at a clear"
+        exists o: entry_t do entries[o].used & entries[o].update != UPDATE_DONE end;
+      for l: line_t do
+        undefine view[l];
+        view[l].valid := false;
+      end;
     else
-      config_view := !config_view;
+      -- an entry write that takes the pointer of another page overwrites that page's way
+      for l: line_t do
+        if view[l].valid then
+          if l = input.config_line then
+            moved := !input.config_valid | view[l].spare != input.config_spare;
+          else
+            moved := input.config_valid & view[l].spare = input.config_spare;
+            cover "pointer handed over with a read in flight" moved & reads_of_spare(l, view[l].spare);
+            cover "pointer handed over with a slice update owed" moved & updates_of_spare(view[l].spare);
+          end;
+          if moved then
+            cover "page taken out with a read in flight" reads_of_spare(l, view[l].spare);
+            undefine view[l];
+            view[l].valid := false;
+          end;
+        end;
+      end;
+      if input.config_valid then
+        view[input.config_line].valid := true;
+        view[input.config_line].spare := input.config_spare;
+      end;
     end;
     config_left := config_left - 1;
     for o: entry_t do
@@ -805,10 +920,9 @@ begin
     alias x: contexts[input.read_tag] do
       x.state := CONTEXT_PIPE;
       x.line := input.read_line;
+      x.remapped := false;
       x.expect_line := expect_line[input.read_line];
-      x.expect_slice := expect_slice[input.read_line];
-      x.expect_known := slice_known[input.read_line];
-      x.expect_remapped := config_view;
+      x.expect_remapped := view[input.read_line].valid;
       x.cached := false;
       x.waiting := false;
       x.forwarded := buffered(input.read_line);
@@ -817,21 +931,28 @@ begin
         x.source := youngest(input.read_line);
         entries[x.source].pins := entries[x.source].pins + 1;
       end;
+      -- a forward carries the slice of its write, whatever pointer the lookup finds
+      if x.expect_remapped then
+        if x.forwarded then
+          x.expect_slice := x.expect_line;
+        else
+          x.expect_slice := expect_spare[view[input.read_line].spare];
+        end;
+      end;
     end;
   end;
   if input.write_valid then
     requests_left := requests_left - 1;
     expect_line[input.write_line] := input.write_value;
-    -- a line written while its page is not remapped has no slice until it is
-    -- written again under a valid entry
-    slice_known[input.write_line] := config_view;
-    if config_view then
-      expect_slice[input.write_line] := input.write_value;
+    if view[input.write_line].valid then
+      expect_spare[view[input.write_line].spare] := input.write_value;
     end;
     if combinable(input.write_line) then
       cover "write combined" true;
       alias entry: entries[youngest(input.write_line)] do
-        assert entry.expect_remapped = config_view "write combined into an entry of another table";
+        assert entry.expect_remapped = view[input.write_line].valid
+          & (!entry.expect_remapped | entry.expect_spare = view[input.write_line].spare)
+          "write combined into an entry of another table";
         entry.value := input.write_value;
         for t: tag_t do
           if contexts[t].state != CONTEXT_FREE & contexts[t].line = input.write_line & !contexts[t].forwarded then
@@ -845,12 +966,14 @@ begin
           e := o;
         end;
       end;
+      undefine matched;
       if buffered(input.write_line) then
         cover "superseded" true;
-        cover "write kept from a remapped entry of the old table"
+        cover "write kept from an entry of the old table"
           entries[youngest(input.write_line)].decided & entries[youngest(input.write_line)].home = HOME_HELD
-          & entries[youngest(input.write_line)].pins = 0 & entries[youngest(input.write_line)].expect_remapped & !config_view;
-        entries[youngest(input.write_line)].superseded := true;
+          & entries[youngest(input.write_line)].pins = 0;
+        matched := youngest(input.write_line);
+        entries[matched].superseded := true;
       end;
       alias entry: entries[e] do
         entry.used := true;
@@ -862,12 +985,23 @@ begin
         entry.home := HOME_PIPE;
         entry.superseded := false;
         entry.pins := 0;
-        entry.expect_remapped := config_view;
+        entry.expect_remapped := view[input.write_line].valid;
+        if entry.expect_remapped then
+          entry.expect_spare := view[input.write_line].spare;
+        end;
         undefine entry.cline;
+        -- the newest older entry of the line, whose done state it reads
+        entry.wait_slice := false;
+        if !isundefined(matched) then
+          if !done_before[matched] then
+            entry.wait_slice := true;
+            entry.older := matched;
+          end;
+        end;
         for t: tag_t do
           entry.older_reads[t] := contexts[t].state != CONTEXT_FREE & contexts[t].line = input.write_line & !contexts[t].forwarded;
         end;
-        if page_before then
+        if table_before[input.write_line].valid then
           entry.update := UPDATE_LOOKUP;
         else
           assert !entry.expect_remapped "write lookup saw the wrong table";
@@ -891,7 +1025,9 @@ begin
   -- slice updates: one write when the cache port is free, then one probe after the
   -- read's. An update that found the port busy pauses the next return. A deferred
   -- lookup can end before the write's ordering decision in row 2, so the probe
-  -- waits for that decision as well.
+  -- waits for that decision as well. A probe also waits until the older entry of
+  -- its line is done, so slices of one line are written in the order of their
+  -- writes.
   blocked := false;
   updated := false;
   for o: entry_t do
@@ -918,11 +1054,10 @@ begin
   updated := false;
   for o: entry_t do
     if !updated & entries[o].used & entries[o].update = UPDATE_READY
-       & entries[o].decided & entries[o].home != HOME_HELD
-       & !(exists p: entry_t do older(p, o) & entries[p].update != UPDATE_DONE end) then
+       & entries[o].decided & entries[o].home != HOME_HELD & !entries[o].wait_slice then
       w.is_read := false;
       w.entry := o;
-      probe(w, entries[o].line);
+      probe(w, entries[o].spare);
       updated := true;
     end;
   end;
@@ -931,7 +1066,8 @@ begin
 
   -- entries with nothing left to do are released
   for o: entry_t do
-    if entries[o].used & entries[o].home = HOME_LEFT & entries[o].update = UPDATE_DONE & entries[o].pins = 0 then
+    if entries[o].used & entries[o].home = HOME_LEFT & entries[o].update = UPDATE_DONE & entries[o].pins = 0
+       & !entries[o].wait_slice then
       for p: entry_t do
         if entries[p].used & entries[p].rank > entries[o].rank then
           entries[p].rank := entries[p].rank - 1;
@@ -939,6 +1075,16 @@ begin
       end;
       undefine entries[o];
       entries[o].used := false;
+    end;
+  end;
+
+  -- done state of the older entry, as it stood at the start of the cycle
+  for o: entry_t do
+    if entries[o].used & entries[o].wait_slice then
+      if done_before[entries[o].older] then
+        entries[o].wait_slice := false;
+        undefine entries[o].older;
+      end;
     end;
   end;
 
@@ -983,21 +1129,21 @@ begin
   return n;
 end;
 
-function newest_slice(l: line_t): value_t;
+function newest_slice(s: spare_t): value_t;
 var value: value_t;
 begin
   for c: cline_t do
-    if cache[c].state = CACHE_VALID & cache[c].spare = l then
+    if cache[c].state = CACHE_VALID & cache[c].spare = s then
       return cache[c].value;
     end;
   end;
-  if write_back.valid & write_back.spare = l then
+  if write_back.valid & write_back.spare = s then
     return write_back.value;
   end;
-  value := spare_dram[l];
+  value := spare_dram[s];
   for i: slot_t do
-    if i < spare_queues[l].count & spare_queues[l].slot[i].write then
-      value := spare_queues[l].slot[i].value;
+    if i < spare_queues[s].count & spare_queues[s].slot[i].write then
+      value := spare_queues[s].slot[i].value;
     end;
   end;
   return value;
@@ -1011,18 +1157,21 @@ begin
     & (forall c: cline_t do cache[c].state != CACHE_FILLING end)
     & (forall r: 1..3 do is_bubble(rows[r]) end)
     & returns_row[1].kind = RETURN_NONE & returns_row[2].kind = RETURN_NONE
-    & (forall l: line_t do home_queues[l].count = 0 & spare_queues[l].count = 0 end);
+    & (forall l: line_t do home_queues[l].count = 0 end)
+    & (forall s: spare_t do spare_queues[s].count = 0 end);
 end;
 
 -- a command beat leaves only while its queues have room, as the east output
 -- register would hold the block
 function east_room(): boolean;
 var home_needed: array [line_t] of 0..3;
-    spare_needed: array [line_t] of 0..2;
+    spare_needed: array [spare_t] of 0..2;
 begin
   for l: line_t do
     home_needed[l] := 0;
-    spare_needed[l] := 0;
+  end;
+  for s: spare_t do
+    spare_needed[s] := 0;
   end;
   alias beat3: rows[3] do
     if beat3.read_valid then
@@ -1041,12 +1190,11 @@ begin
   if returns_row[2].kind = RETURN_REPLAY then
     home_needed[contexts[returns_row[2].tag].line] := home_needed[contexts[returns_row[2].tag].line] + 1;
   end;
-  return forall l: line_t do
-    home_queues[l].count + home_needed[l] <= DEPTH & spare_queues[l].count + spare_needed[l] <= DEPTH
-  end;
+  return (forall l: line_t do home_queues[l].count + home_needed[l] <= DEPTH end)
+    & (forall s: spare_t do spare_queues[s].count + spare_needed[s] <= DEPTH end);
 end;
 
--- the request port takes no beat while a configuration write is waiting or the
+-- the request port takes no beat while a configuration packet is waiting or the
 -- table clear runs, and makes a bubble when spare work waits and no free slot is
 -- on its way
 function port_open(): boolean;
@@ -1075,8 +1223,19 @@ begin
     returns_row[r].kind := RETURN_NONE;
   end;
   pause := false;
-  page_valid := remapped;
-  config_view := remapped;
+  for l: line_t do
+    undefine table[l];
+    table[l].valid := false;
+  end;
+  for l: line_t do
+    for s: spare_t do
+      if remapped & !table[l].valid & !(exists m: line_t do table[m].valid & table[m].spare = s end) then
+        table[l].valid := true;
+        table[l].spare := s;
+      end;
+    end;
+  end;
+  view := table;
   for t: tag_t do
     undefine contexts[t];
     contexts[t].state := CONTEXT_FREE;
@@ -1104,13 +1263,14 @@ begin
   for l: line_t do
     undefine home_queues[l];
     home_queues[l].count := 0;
-    undefine spare_queues[l];
-    spare_queues[l].count := 0;
     home_dram[l] := initial;
-    spare_dram[l] := initial;
     expect_line[l] := initial;
-    expect_slice[l] := initial;
-    slice_known[l] := true;
+  end;
+  for s: spare_t do
+    undefine spare_queues[s];
+    spare_queues[s].count := 0;
+    spare_dram[s] := initial;
+    expect_spare[s] := initial;
   end;
   requests_left := REQUESTS;
   config_left := PACKETS;
@@ -1175,13 +1335,34 @@ begin
 end;
 end;
 
-rule "cycle, configuration packet"
+-- a table entry write may take the pointer of the page whose way it overwrites,
+-- and two valid pages never share a pointer
+ruleset l: line_t; s: spare_t do
+rule "cycle, table entry write"
+  east_room() & port_open() & config_left > 0 & !(view[l].valid & view[l].spare = s)
+  & (!view[l].valid | !(exists m: line_t do m != l & view[m].valid & view[m].spare = s end))
+==>
+begin
+  clear_input();
+  input.config := true;
+  input.config_line := l;
+  input.config_valid := true;
+  input.config_spare := s;
+  cycle();
+end;
+end;
+
+ruleset l: line_t do
+rule "cycle, table entry invalid"
   east_room() & port_open() & config_left > 0
 ==>
 begin
   clear_input();
   input.config := true;
+  input.config_line := l;
+  input.config_valid := false;
   cycle();
+end;
 end;
 
 rule "cycle, table clear"
@@ -1256,22 +1437,24 @@ begin
     end;
   end;
 end;
+end;
 
+ruleset s: spare_t do
 rule "scheduler performs spare command"
-  spare_queues[l].count > 0
+  spare_queues[s].count > 0
 ==>
 var head: command_t;
 begin
-  head := spare_queues[l].slot[0];
-  pop(spare_queues[l]);
+  head := spare_queues[s].slot[0];
+  pop(spare_queues[s]);
   if head.write then
-    spare_dram[l] := head.value;
+    spare_dram[s] := head.value;
   else
     alias ret: fill_returns[head.cline] do
       assert !ret.valid "two returns of one spare read";
       ret.valid := true;
-      ret.line := l;
-      ret.value := spare_dram[l];
+      ret.spare := s;
+      ret.value := spare_dram[s];
     end;
   end;
 end;
@@ -1298,9 +1481,7 @@ invariant "a waiting request has no line free to take"
   waiters.count = 0 | !any_free_line();
 
 invariant "no dirty slice is lost"
-  forall l: line_t do
-    !slice_known[l]
-    | (exists e: entry_t do entries[e].used & entries[e].line = l & entries[e].update != UPDATE_DONE end)
-    | newest_slice(l) = expect_slice[l]
+  forall s: spare_t do
+    updates_of_spare(s) | newest_slice(s) = expect_spare[s]
   end;
 
