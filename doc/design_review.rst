@@ -312,7 +312,9 @@ open names what no run covers yet, and why.
        updates are written and no remapped result is in the last lookup station (Interface and
        behaviour, Configuration packet, gives the port-closed time).
      - Bench runs ``config,clear_traffic,pointer_handoff`` (each of the three ways, with and
-       without a read in flight) and the clear's port tests in ``backpressure,clear_port``.
+       without a read in flight) and the clear's port tests in ``backpressure,clear_port``. The
+       pipeline model hands a pointer between two pages and fails with the packet's old wait
+       (Protocol models).
    * - G4
      - A dropped return (tag bit 8) took part in the race check of return row 0 and in the
        pause for a second fill word, which delayed the returns behind it by a cycle and paused

@@ -234,7 +234,9 @@ D18
   while that line is valid.
 
 D19
-  The table write of a configuration packet waits until no deferred lookup is pending. The
+  The table write of a configuration packet waits until no deferred lookup is pending, every
+  earlier read that found its page remapped is answered, every slice update of an earlier write
+  is written and no remapped result is in the last lookup station (design review row G3). The
   request port takes no beat from the packet until the cycle after the table write.
 
 D20
@@ -437,8 +439,9 @@ request row 0      a new context for the read slot, with its forward match. For 
                    the candidate check (an immediate lookup when the page has no valid entry, a
                    deferred one otherwise)
 request row 1      the read slot's remap lookup, the configuration table write once no deferred
-                   lookup is left, and up to two deferred lookups when the read slot leaves the
-                   macros free
+                   lookup is left, no earlier remapped read is unanswered, no slice update is
+                   owed and no remapped read is in the last lookup station, and up to two
+                   deferred lookups when the read slot leaves the macros free
 request row 2      the read slot's cache probe, the write slot's ordering decision (held, or
                    displaced by a forward on the buffer read port, or leaving), and spare work
                    put into free slots: a spare read into a free read slot, a spare write or
@@ -449,18 +452,24 @@ return row 0       the context by tag: forward, slice, no slice (page not remapp
 return row 1       the forward read, the slice read or the fill write
 return row 2       the response checked against the read's expected data, or the replay issued
 buffer entries     as in the message model, with the ordering decision, whether the entry was
-                   taken before the last configuration packet, and whether its home write is
-                   held, in a slot, waiting for a free slot or gone
+                   taken before the last configuration packet, whether its home write is held,
+                   in a slot, waiting for a free slot or gone, and the newest older entry of
+                   its line. An entry is done, and freed, only when its lookup and its update
+                   are done and that older entry was done at the start of the cycle
 cache and waiters  as in the message model. One slice update probes each cycle, after the read
                    slot's probe. One slice update writes each cycle in which no return in row 1
                    uses the cache port, and one that found the port busy pauses the next return.
-remap table        the valid bit of the one remapped page, toggled by a configuration packet
+remap table        one entry for each page: a valid bit and a pointer to one of two spare
+                   lines. A packet writes one entry with a pointer or invalid, or clears both.
+                   An entry write that takes the other page's pointer overwrites that page's
+                   way, so the pointer moves with reads and updates of the old page in flight.
+                   The clear's walk takes two cycles
 =================  ==============================================================================
 
 The stalls are those that the plan and Interface and behaviour state, and no others. The request
-port takes no beat while a configuration packet waits for its table write, while the buffer has
-no entry for the write slot, and when spare work waits and no empty slot is in rows 1 and 2 (a
-bubble). The return pipeline takes no return in a cycle after a slice update found the cache port
+port takes no beat while a configuration packet waits for its table write or the clear walks,
+while the buffer has no entry for the write slot, and when spare work waits and no empty slot is
+in rows 1 and 2 (a bubble). The return pipeline takes no return in a cycle after a slice update found the cache port
 busy. A full output register holds the whole block, so no state changes in that cycle. The model
 shows it as cycles that do not fire while the scheduler acts, and a cycle whose commands find a
 scheduler queue full does not fire.
@@ -471,15 +480,19 @@ Size
 =================================  ==========================================
 Item                               Size
 =================================  ==========================================
-lines, tags, entries, cache lines  as in the message model
+pages                              2, one home line each
+spare lines                        2
+tags, entries, cache lines         as in the message model
 data values                        2
-configuration packets              one per run, starting remapped or not
+configuration packets              up to two per run, starting with both pages
+                                   remapped or none
 run                                3 request slots, then the block must go idle
                                    before the front end starts another run
 =================================  ==========================================
 
 Runs follow one another without end, so the state carried from one run to the next (DRAM, spare
-region, cache contents, remap bit) takes every value that it can reach.
+region, cache contents, remap table) takes every value that it can reach. Packets that would
+leave an entry as it is are not offered.
 
 Properties
 ~~~~~~~~~~
@@ -490,6 +503,9 @@ The pipeline model checks every property of the message model except liveness, a
   table exactly as the configuration packets taken before the slot left it.
 - Slice status: a response has its slice present exactly when the read's lookup found the page
   remapped.
+- Slices across packets: a read that does not forward takes the slice of the last earlier write
+  through the pointer that its lookup found, or the spare region's, and no spare line loses a
+  dirty slice.
 
 Rumur's liveness check did not finish within the time allowed on this model, so only its deadlock
 check runs. The message model carries the liveness of the same rules.
@@ -500,19 +516,29 @@ Result
 =====================  ======================================
 Item                   Result
 =====================  ======================================
-states                 4,943,468
-rules fired            17,727,019
-run time, 4 threads    128 s
+states                 26,331,930
+rules fired            99,487,436
+run time, 4 threads    893 s
 errors                 none
 =====================  ======================================
 
-The cover properties are all reached: a dirty victim, a read and a slice update waiting for a
-line, a replayed read, a held write, a drain displaced by a forward, a released write draining in
-a free slot, a deferred lookup, a configuration packet, a read forwarded from a held write, a
-combined write and a superseded entry. The pause for an aged slice update is in the model but is
-never reached, and has no cover property for that reason. A slice read and a slice update meet on
-the cache port only when two home lines share one spare line or two cache lines are in use, and
-this size has neither.
+The figures are those of run model-1.3b. The cover properties are all reached: a dirty victim,
+a read and a slice update waiting for a line, a replayed read, a held write, a drain displaced by
+a forward, a released write draining in a free slot, a deferred lookup, a configuration packet, a
+read forwarded from a held write, a combined write, a superseded entry, a packet waiting on the
+last lookup station, a page taken out and a pointer handed over with a read in flight, a pointer
+handed over with a slice update owed, and the table clear with remapped traffic in flight, whose
+slice answers, fills, replays, write-backs and slice updates all end while it waits. The pause for
+an aged slice update is in the model but is never reached, and has no cover property for that
+reason.
+
+With the packet's wait of release 1.2 (deferred lookups alone), the model fails "no dirty slice
+is lost" 13 rules from the start: a packet hands the spare line of one page to the other while an
+update of the old page still pins the filling cache line, and the old page's slice is written
+last. Without the buffer's wait for the older entry's done state (design review row G1) the model
+finds no error and reaches the same states, because a slice chain that mixes a remapped and an
+unmapped entry needs an uncorrectable lookup, which the model does not have. The bench test
+``slice_chain`` covers that case.
 
 Not modelled
 ~~~~~~~~~~~~
@@ -520,6 +546,9 @@ Not modelled
 The skid and output registers (a fixed offset of the latency), reset and the drain (covered by
 the message model), SEC-DED correction and scrub writes, the victim's two reads (taken as done
 when the victim is chosen, since no one reads or writes the line until its fill), fills as two
-words, combining of slice updates to one word, and the age limit of 16 cycles (one cycle here).
+words, combining of slice updates to one word (so the refusal of an occupied slot, design review
+row G2, is not modelled), and the age limit of 16 cycles (one cycle here). Deferred lookups that
+found a page remapped count as owed slice updates at once, so only reads stand for the last
+lookup station. Two valid pages never share a pointer, which would be a configuration error.
 A cycle takes either a beat or a return, never both. The replay is issued by the scheduler in the
 cycle that it leaves return row 2.

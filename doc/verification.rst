@@ -234,7 +234,7 @@ Protocol models
 ---------------
 
 The ordering and replay rules of the buffer, the in-flight read table and the cache are checked
-by two Murphi models in ``model/``, with Rumur (``make model``, about six minutes, outside CI). The
+by two Murphi models in ``model/``, with Rumur (``make model``, about 20 minutes, outside CI). The
 message model takes every transfer as one atomic event in any order that the ports allow, and the
 pipeline model steps both pipelines cycle by cycle. Both found no error, and each of the five
 counterexamples that their first versions found is now a directed test of the bench. Their

@@ -529,6 +529,12 @@ Sign-off runs
      - 33731f3
      - ``make model``
      - no error found: messages 4,925,308 states, pipeline with the clear 17,621,642 states
+   * - model-1.3b
+     - none
+     - a47cc31
+     - ``make model`` (four threads, beside a sign-off run)
+     - no error found: messages 4,925,308 states in 224 s, pipeline with the packet's present
+       wait and two pages 26,331,930 states in 893 s, all 31 cover properties reached
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
 signoff-release-1.1 (SR11), layout r8, for ``rmc``. The release run signoff-release-1.2 (SR12)
