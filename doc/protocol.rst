@@ -533,7 +533,7 @@ an aged slice update is in the model but is never reached, and has no cover prop
 reason.
 
 With the packet's wait of release 1.2 (deferred lookups alone), the model fails "no dirty slice
-is lost" 13 rules from the start: a packet hands the spare line of one page to the other while an
+is lost" 13 rules from the start (``make model-bad-input``, which expects that failure): a packet hands the spare line of one page to the other while an
 update of the old page still pins the filling cache line, and the old page's slice is written
 last. Without the buffer's wait for the older entry's done state (design review row G1) the model
 finds no error and reaches the same states, because a slice chain that mixes a remapped and an

@@ -25,3 +25,15 @@ model: $(MODEL_CHECKERS)
 	  fi; \
 	done; \
 	exit $$status
+
+# the model must fail once the packet's wait for remapped traffic is taken out
+MODEL_BAD := $(MODEL_BUILD)/bad_old_wait
+.PHONY: model-bad-input
+model-bad-input:
+	mkdir -p $(MODEL_BAD)
+	sed -f tests/cases/bad_model/old_wait.sed $(MODEL_SOURCE)/pipeline.m > $(MODEL_BAD)/pipeline.m
+	! cmp -s $(MODEL_SOURCE)/pipeline.m $(MODEL_BAD)/pipeline.m
+	rumur --threads $(MODEL_THREADS) --output $(MODEL_BAD)/pipeline.c $(MODEL_BAD)/pipeline.m
+	cc -O2 -mcx16 -pthread -o $(MODEL_BAD)/pipeline $(MODEL_BAD)/pipeline.c
+	! $(MODEL_BAD)/pipeline > $(MODEL_BAD)/pipeline.log 2>&1
+	grep -E 'invariant "no dirty slice is lost" failed' $(MODEL_BAD)/pipeline.log
