@@ -1,9 +1,10 @@
-Release run of release 1.3 (signoff-release-1.3, SR13)
-======================================================
+Release runs of release 1.3 (signoff-release-1.3, SR13 and SR14)
+=================================================================
 
-Release 1.3 is commit 10f694e (no tag names it): layout r9 (run record r9) of the RTL that holds
-the table clear and the changes of design review rows G1 to G4. The repository was cloned afresh
-at 10f694e into a folder of its own, with an empty build folder, and built and signed off with
+Release 1.3 is commit f800256 (no tag names it), which changes only records, documents and a
+timing report script against 10f694e: layout r9 (run record r9) of the RTL that holds
+the table clear and the changes of design review rows G1 to G4. For SR13 the repository was cloned
+afresh at 10f694e into a folder of its own, with an empty build folder, and built and signed off with
 one command::
 
     make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
@@ -91,22 +92,101 @@ the command's audit of the constraints, which runs one single-threaded timer for
 That audit traces the paths of each port twice, before and after the path exceptions. It started
 at 00:59. At 03:05 its first pass in mode func had traced 2,516 ports and the one in mode shift
 2,634, of about 2,900, each ``west_wr_data`` bit taking about 5 s; the second pass had not begun.
-In SR12 the whole sign-off of r8 ended 1 h 52 min after the command started. Why the audit is so
-much slower on r9 is not known yet. The next whole run has to start early enough to give it
-about four hours more than on r8.
-
-Time and memory
----------------
-
 Memory in use, sampled every 30 s, peaked at 30.5 GB at 00:29:46, with the largest single
 process at 12.8 GB. The run used 8 cores until about 00:59 and two from then on.
+
+SR14, the whole run
+-------------------
+
+The same clone was brought to f800256 by a fast-forward, whose changes feed no stage of the
+build, and the same command was run again in the same build folder::
+
+    make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+The make started at 04:09:14 UTC on 2026-12-24. It found every stage's inputs unchanged and
+rebuilt nothing, ran the own checks with the same results as SR13, and started the sign-off
+command at 04:12:27. The command ended at 10:25:26 with SIGNOFF PASS, 22,370 s after it
+started, and the whole make took 6 h 16 min (largest process 12.96 GB). Its report, without
+its notes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  design       14 of 14 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 116 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        15 of 15 items passed, 165 s
+    PASS  placement    4 of 4 items passed, 251 s
+    PASS  coverage     3 of 3 items passed, 266 s
+    PASS  crossings    3 of 3 items passed, 429 s
+    PASS  equiv        6 of 6 items passed, 499 s
+    PASS  grid         7 of 7 items passed, 600 s
+    PASS  lvs          7 of 7 items passed, 1129 s
+    PASS  gatesim      24 of 24 items passed, 2011 s
+    PASS  electrical   13 of 13 items passed, 2429 s
+    PASS  parasitics   3 of 3 items passed, 2434 s
+    PASS  macros       15 of 15 items passed, 2436 s
+    PASS  slack        36 of 36 items passed, 2445 s
+    PASS  corners      11 of 11 items passed, 2448 s
+    PASS  power        3 of 3 items passed, 2518 s
+    PASS  rtl          7 of 7 items passed, 2592 s
+    PASS  drc          3 of 3 items passed, 2971 s
+    PASS  ir           2 of 2 items passed, 3129 s
+    PASS  mutants      2 of 2 items passed, 3140 s
+    PASS  routing      5 of 5 items passed, 22174 s
+    PASS  exceptions   3 of 3 items passed, 22362 s
+    PASS  clocks       10 of 10 items passed, 22365 s
+    PASS  constrained  19 of 19 items passed, 22365 s
+    PASS  sdc          20 of 20 items passed, 22370 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    figures: bench_read_gbps=68.01 bench_write_gbps=68.01 bench_request_latency_min_cycles=5
+      bench_request_latency_max_cycles=5 bench_return_latency_min_cycles=4
+      bench_return_latency_max_cycles=4 bench_cycles=7968 synth_cells=95471 die_area_um2=46485
+      core_area_um2=45351 cell_area_um2=17408 wire_length_um=1.2259e+06 power_mw=147.64
+      period_ns=0.941 setup_slack_ns=0.047336 hold_slack_ns=0.005472 timed_endpoints=1.0058e+05
+      exceptions=4 excepted_endpoints=4 max_delays_ns=0.941 request_latency_spread_cycles=0
+      return_latency_spread_cycles=0 cell_power_mw=37.125
+    SIGNOFF PASS rmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================  ==========================================================
+Item                               SR14
+=================================  ==========================================================
+setup, hold                        +47.3 ps, +5.5 ps
+cell power on the workload         37.13 mW (at most 38.1), 147.64 mW with the macros
+clock port skew, func              38.0 ps SS, 31.4 ps TT, 27.0 ps FF (limit 47.05 ps), 0 of
+                                   4,353 port registers over
+clock slew at TT                   32.1 ps (limit 60 ps), 0 of 23,589 pins over
+clock arrival, mean                395.1 ps SS, 284.0 ps TT, 220.9 ps FF
+routing                            0 violations, 0 of 117,119 signal nets open, 0 shorts,
+                                   0 nets above M7; 1,225,859 um of wire, 1,244,916 vias
+exceptions, timed endpoints        4 exceptions, each matching paths; 100,578 endpoints
+=================================  ==========================================================
+
+``--record`` wrote the 23 figures of ``rmc`` into ``runs/signoff.csv``, which is committed as the
+run wrote it. The command counts 95,471 synthesized cells where the synthesis report gives
+95,723. The notes are those of SR13, and routing adds that nets with a non-default rule were held
+to the LEF's spacing, not to that rule's.
+
+The audit of the constraints took most of the run. It started at 04:55 in each mode, with the
+two modes side by side, and traced 2,936 ports before the exceptions and 2,936 after. Its first
+pass ended at about 07:46 in mode shift and a few minutes later in mode func, and both second
+passes ended by 10:25. The time of a port
+ranged from under a second for most outputs to about 6 s for an input bit such as those of
+``east_ret_data`` and ``west_wr_data``. The cause does not lie in layout r9. With r8's final layout
+(rebuilt at 3d2e78b, final DEF e70e3f8cfe1bf63c) the command wrote the same audit script, paths
+aside, and traced bits of ``east_ret_data`` at 4.6 s a port in a run of the exceptions check
+alone beside SR14, where SR14 traced bits of ``west_req_data`` at the same rate at the same time.
+That run was stopped once both rates were read. SR11 and SR12 ran the same audit on r8 in under
+two hours.
 
 Not done
 --------
 
-- The nine checks above have no verdict, and ``--record`` wrote nothing, so ``runs/signoff.csv``
-  keeps the figures of SR11 for ``rmc``.
 - ``--release``: the global-route overflow row (13 tracks on r9) keeps the release mode from
-  passing.
+  passing, so SR14 is the plain whole run.
 - The layout and congestion pictures were drawn from the main build folder's r9, whose files
-  equal SR13's.
+  equal those of SR13 and SR14.
