@@ -524,6 +524,18 @@ Sign-off runs
      - not ended: 22 checks passed and 3 not applicable; routing, clocks, sdc, constrained,
        exceptions, levels, goals, faults and record had no verdict when the session stopped, the
        constraints audit still in its first pass (record signoff-release-1.3)
+   * - signoff-release-1.3 (SR14)
+     - r9
+     - f800256
+     - all, recorded (``make signoff``, eight cores, in SR13's clone and build folder)
+     - SIGNOFF PASS, 28 checks passed; setup +47.3 ps, hold +5.5 ps, cell power 37.13 mW, port
+       skew 38.0 ps SS, clock slew 32.1 ps (record signoff-release-1.3)
+   * - r8-exceptions
+     - r8, rebuilt
+     - 3d2e78b
+     - exceptions, stopped once its audit's rate was read
+     - the same audit script as SR14's, 4.6 s a bit of ``east_ret_data`` (record
+       signoff-release-1.3)
    * - model-1.3
      - none
      - 33731f3
@@ -537,7 +549,7 @@ Sign-off runs
        wait and two pages 26,331,930 states in 893 s, all 31 cover properties reached
 
 ``signoff.csv`` is written by the sign-off command (``--record``) and holds the figures of run
-signoff-release-1.1 (SR11), layout r8, for ``rmc``. The release run signoff-release-1.2 (SR12)
-wrote them again with the same values. Those of run SC2 for ``rmc-clear`` stay at commit
-3d2e78b. SR13 ended before it could record. Release 1.0 (commit d31eab0) keeps the file of run
+SR14 (signoff-release-1.3), layout r9, for ``rmc``. SR13 ended before it could record. The
+figures of SR11 and SR12 for layout r8 stay at commit 3d2e78b, with those of run SC2 for
+``rmc-clear``. Release 1.0 (commit d31eab0) keeps the file of run
 signoff-r4-whole. The runs signoff-r4-audit and signoff-r4-project were not recorded.
